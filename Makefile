@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_BUILD ?= build/check
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top clean
 .PHONY: xprop scan-sim readme-picture
