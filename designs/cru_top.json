@@ -17,6 +17,7 @@
     "rtl/top/congestion_collect.sv",
     "rtl/top/power_sequencer.sv",
     "rtl/top/ring_master.sv",
+    "rtl/top/decision_register.sv",
     "rtl/top/cru_top.sv"
   ],
   "inc": [],

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout.
 
 Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
 
@@ -43,11 +43,11 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - When power good fell without a request, power-down waited for an idle ring before clamping. With a read of tile 6 outstanding the ring never idles, and for at least 5 cycles a floating congestion of 0 made the dead ports the cheapest everywhere.
      - B
      - Clamps and bypass assert in the first cycle after the power-good synchronizer, the ring master answers with errors, ``lost`` is set, and the specification derives the board's warning time.
-     - Top bench ``power_lost``, dropping ``pwr_sw_good`` mid-traffic with a ring read outstanding, with assertions on the clamp timing and on no decision to ports 32 to 63 from the fifth edge after the clamps. An unexpected loss cannot be fenced ahead, so decisions sampled in the first four edges can still name the group's ports (67 in that run); the board's warning time keeps the group powered over that window.
+     - Top bench ``power_lost``, dropping ``pwr_sw_good`` mid-traffic with a ring read outstanding, with assertions on the clamp timing and on no decision to ports 32 to 63 from the sixth edge after the clamps. An unexpected loss cannot be fenced ahead, so decisions sampled in the first five edges can still name the group's ports (95 in that run); the board's warning time keeps the group powered over that window.
    * - 7
      - Per-tile broadcast registers added a cycle but no reach, since they sat a few um from the table register, and their 1,536 short paths were the worst hold case. Congestion latency was counted to the decision register but request latency to the allocator.
      - B
-     - No broadcast stage, so the collect register drives the tile tables. Both latencies count to the allocator's sampling edge (request 3 of 4, congestion 5 of 6).
+     - No broadcast stage, so the collect register drives the tile tables. Both latencies count to the allocator's sampling edge (request 3 of 4 and congestion 5 of 6 then, 4 of 4 and 6 of 6 since row 16).
      - Tile and top bench ``workload`` (``decision_latency_cycles``, ``congestion_latency_cycles``). Timing run, flat across the hierarchy, for collect-to-table setup and hold.
    * - 8
      - Always-on cells were placed in the channel between rows 0 and 1, inside the switched rectangle that has only VDD_SW. Either VDD shorts to VDD_SW, or clamps and flops lose their supply when VDD_SW is off.
@@ -89,5 +89,10 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - A
      - A forced bypass overrides the between-packets rule. The ring master discards any partial packet, answers the outstanding command with exactly one error, and discards the stale packet by its tag.
      - Top bench ``power_lost`` and ``host_errors``.
+   * - 16
+     - Decisions of the far tiles miss setup at SS in the top flow's run through clock tree synthesis: ``u_tile5`` to ``dec_cand[138]`` has a slack of -159.4 ps. The tile's output leaves about 234 ps after the mean clock arrival, and about 300 um of buffered wire from tile 5's north edge to the notch edge takes 409 ps, where the port budget leaves about 250 ps.
+     - A
+     - A top register stage (``decision_register``) on ``dec_valid``, ``dec_port`` and ``dec_cand`` of all 64 ports, after the clamps and reset by ``core_rst_n``. The run from a tile to it is a whole cycle inside the top. It uses the spare stage of both paths, so request latency is 4 of 4 and congestion latency 6 of 6, and every port has the same decision latency.
+     - Top bench runs, which check a latency of exactly 4 on every decision and a congestion latency of at most 6 (``workload`` measures 4 and 6), and decision outputs at 0 in reset and from the edge after the clamps. Timing of the top with the register is not yet rerun.
 
 The first review also recomputed, and found to close, the request pipeline timing, the port and decision widths, the west and north pin counts, the die and notch proportions, the M7 capacity over column 0, the buffered wire delay against the 400, 450 and 500 ps budgets, and the east margin's track count (about 53%). With six candidates the east margin carries 1,488 port links instead of 1,200, which filled 70% of its tracks and left routing errors at the south pin block in a trial route, so it was widened from 35 um to 49 um.

@@ -3,7 +3,7 @@ Interface of the credit, retry and congestion unit
 
 The unit is seen at two levels. ``cru_top`` is the block that chip integration places, and ``cru_tile`` is the hardened partition that ``cru_top`` holds eight times. Tile ``k`` serves global ports ``8k`` to ``8k+7``. This document gives every port, register and rule that a testbench needs. Port-indexed buses are packed with port 0 in the least significant field, and a field of ``W`` bits for port ``p`` is ``bus[p*W +: W]``. Per-candidate fields are packed by port and then by candidate, so candidate ``c`` of port ``p`` is at index ``p*CANDIDATES + c``.
 
-``CANDIDATES`` is set in ``cru_pkg`` and is currently 4.
+``CANDIDATES`` is set in ``cru_pkg`` and is 6.
 
 Timing conventions
 ------------------
@@ -163,7 +163,9 @@ Route requests and decisions
      - out
      - Index of the chosen candidate, or 7 (no route).
 
-A request is accepted at edge N when ``req_valid`` and ``req_ready`` are both 1 in cycle N-1. ``req_ready`` is 1 in every cycle outside reset, so each port accepts one request per cycle. Its decision is registered at edge N+2 and sampled by the allocator at edge N+3, which is a request latency of 3 cycles (the limit is 4). ``dec_valid`` is 1 for exactly one cycle per accepted request, in order, per port. ``dec_port`` and ``dec_cand`` hold the last decision while ``dec_valid`` is 0, and reset to 0. A request in the cycle before an edge at which ``core_rst_n`` is low is lost, since that edge resets the pipeline.
+A request is accepted at edge N when ``req_valid`` and ``req_ready`` are both 1 in cycle N-1. ``req_ready`` is 1 in every cycle outside reset, so each port accepts one request per cycle. The tile registers its decision on its ``dec_*`` ports at edge N+2. The top registers every decision once more, after the clamps of tiles 4 to 7, so ``cru_top`` shows it from edge N+3 and the allocator samples it at edge N+4. The request latency is therefore 4 cycles at the top, which is the limit, and 3 cycles from a tile's ports. ``dec_valid`` is 1 for exactly one cycle per accepted request, in order, per port. ``dec_port`` and ``dec_cand`` hold the last decision while ``dec_valid`` is 0, and reset to 0. A request in the cycle before an edge at which ``core_rst_n`` is low is lost, since that edge resets the pipeline.
+
+The top's decision register takes the clamped values of tiles 4 to 7, so a clamped port shows ``dec_valid``, ``dec_port`` and ``dec_cand`` at 0 from the edge after the clamps assert. The decision that it registered at the clamp edge itself is a valid decision and reaches the allocator.
 
 The selector reads the tile's congestion table at edge N+1, so every candidate is judged on the table as it stood after edge N. For each offered candidate, with ``g`` = ``cong_table[req_cand_port]``:
 
@@ -176,7 +178,7 @@ With no offered candidate left, the decision has ``dec_valid`` = 1, ``dec_cand``
 Congestion broadcast
 --------------------
 
-``cong_out`` (tile, 8 x 3 bits) is registered in the quantizer. The top registers all 64 values in its collect register and drives them to every tile's ``cong_in`` (64 x 3 bits). The tile registers ``cong_in`` into its table at the next edge. A value registered on ``cong_out`` at edge M is in the collect register at M+1, in every table at M+2, in S1 at M+3, in a decision at M+4 and at the allocator at M+5, so the congestion latency is 5 cycles (the limit is 6).
+``cong_out`` (tile, 8 x 3 bits) is registered in the quantizer. The top registers all 64 values in its collect register and drives them to every tile's ``cong_in`` (64 x 3 bits). The tile registers ``cong_in`` into its table at the next edge. A value registered on ``cong_out`` at edge M is in the collect register at M+1, in every table at M+2, in S1 at M+3, in a tile's decision at M+4, in the top's decision register at M+5 and at the allocator at M+6, so the congestion latency is 6 cycles, which is the limit.
 
 At the tile level ``cong_in`` is an input, and the tile's table holds ``cong_in`` taken one edge earlier. The table resets to 7 for every port.
 
@@ -455,7 +457,7 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
 
 Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63.
 
-Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the fifth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group.
+Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group.
 
 If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command.
 
@@ -469,6 +471,7 @@ Resets of one domain alone
 - ``core_rst_n`` alone: every ``core_clk`` register of every tile takes its reset value. Counters, sequence numbers, limits, enables and sticky flags are cleared, so every port is disabled and must be programmed again. The top's collect register takes 7 for every port. The sequencer, its registers and the switched group's power state are unchanged. A ring access that is waiting on a tile's core side waits until the reset ends and is then carried out, so a write can land after the reset.
 - ``ring_rst_n`` alone: the ring master and every ring node take their reset values, except the ring master's bypass state and its synchronizers from the sequencer, which are reset only by the joint reset so that bypass keeps matching the group's power state. The command in flight gets no response, and the host must send it again. A write that had reached the core side stays done. Tile registers, the sequencer and the switched group are unchanged. The group's ring nodes stay in reset until the group's ring reset release passes its synchronizer again.
 - While a domain is in reset its ports accept nothing: ``req_ready``, every valid and ``ring_cmd_ready`` are 0, and congestion is 7.
+- The top's decision register is reset by ``core_rst_n`` at the same edges as the tiles. ``dec_valid``, ``dec_port`` and ``dec_cand`` are 0 at every edge at which ``core_rst_n`` is sampled low, and stay 0 until the first decision after the reset.
 - The first request, credit return, launch or ring command in the first cycle after the reset ends is taken normally.
 
 Scan

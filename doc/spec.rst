@@ -52,15 +52,17 @@ Both latencies are counted in core cycles to the allocator's sampling edge, the 
      - Cycles
      - Limit
    * - Request
-     - accepted N, S1 N+1, decision register N+2, allocator N+3
-     - 3
+     - accepted N, S1 N+1, tile decision register N+2, top decision register N+3, allocator N+4
+     - 4
      - 4
    * - Congestion
-     - ``cong_out`` M, collect register M+1, tile table M+2, S1 M+3, decision register M+4, allocator M+5
-     - 5
+     - ``cong_out`` M, collect register M+1, tile table M+2, S1 M+3, tile decision register M+4, top decision register M+5, allocator M+6
+     - 6
      - 6
 
-Each path keeps one spare stage. The testbenches report them as ``decision_latency_cycles`` and ``congestion_latency_cycles`` from the sustained workload, together with ``decisions_per_port_cycle`` and ``credit_updates_per_port_cycle``.
+Each path had one spare stage, and the top's decision register uses both, because the decisions of the far tiles cannot reach the notch edges within the port budget (section Port budgets). Both paths are now at their limits, so no stage can be added to either. At the tile's own ports a decision is registered at N+2, and the tile testbench counts 3 cycles to the edge after it.
+
+The testbenches report the latencies as ``decision_latency_cycles`` and ``congestion_latency_cycles`` from the sustained workload, together with ``decisions_per_port_cycle`` and ``credit_updates_per_port_cycle``.
 
 Top
 ---
@@ -72,6 +74,8 @@ Top
      - Function
    * - ``congestion_collect``
      - Registers the 64 values after the clamps of tiles 4 to 7 and drives every tile's ``cong_in`` through buffer trees. It sits at the neck of the L, about 360 um from the farthest tile, so it needs no broadcast register stage.
+   * - ``decision_register``
+     - Registers ``dec_valid``, ``dec_port`` and ``dec_cand`` of all 64 ports after the clamps of tiles 4 to 7 and drives the decision outputs. It takes every cycle's values, clamped ones included, and is reset by ``core_rst_n`` to 0.
    * - ``power_sequencer``
      - Regulator handshake, clamp enable, fence, the group's resets and clock enables, and the top registers. Core domain, with the power-good input synchronized.
    * - isolation clamps
@@ -127,6 +131,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top's budgets are set by the switch around the unit. The top spends much of each cycle on wire: decisions of tile 5 travel about 300 um to the notch's west edge, port links of tiles 6 and 7 run along the east margin to the south edge, the switched tiles' outputs pass a clamp, and the resets fan out from the notch's inner corner to all eight tiles. We therefore split each budget unevenly. A tile output leaves a register beside its pin and must reach the pin within 200 ps of the clock, so the tile's output budget is 800 ps and the top keeps 300 ps of its own 500 ps. A tile input keeps the top's budget plus 100 ps for the run from the top pin, except the reset, which gets 250 ps. The top's flat timing checks the split on the routed design.
+
+Decisions do not fit this split. In the top flow's run through clock tree synthesis, a decision of tile 5 (``u_tile5`` to ``dec_cand[138]``) left the tile about 234 ps after the mean clock arrival and took 409 ps over about 300 um of buffered wire to the notch edge, where the split leaves about 250 ps (slack -159.4 ps at SS). Decisions therefore pass the top's decision register. The run from a tile to that register is a whole core cycle inside the top, and the top's 500 ps output budget applies from the register to the notch pins.
 
 .. list-table::
    :header-rows: 1
@@ -521,16 +527,16 @@ The values that a switched tile shows to the rest of the switch, at the top's si
      - bypassed, the group's ring nodes leaving reset
    * - Joined
      - ``JOIN``, ``ON``
-     - ``req_ready`` 1 and decisions 3 cycles after each request. Link outputs stay 0 until software enables each port.
+     - ``req_ready`` 1 and decisions 4 cycles after each request. Link outputs stay 0 until software enables each port.
      - 7 until each port is enabled
      - the master leaves bypass between packets
 
-Until software enables a port of the group, its congestion stays 7, so no route picks it.
+Until software enables a port of the group, its congestion stays 7, so no route picks it. The decision outputs pass the top's decision register after the clamps, so they show the values above one edge after the other outputs.
 
 Power-down under traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fence forces the group's values to 7 at the collect register and holds the group's ``req_ready`` at 0. The group's ports read 7 at the allocator from the fifth edge after the fence starts, and accepted requests drain within three cycles. The fence lasts at least 8 cycles before bypass, resets and clamps, so no decision sampled after the clamps assert names a port of the group.
+The fence forces the group's values to 7 at the collect register and holds the group's ``req_ready`` at 0. The group's ports read 7 at the allocator from the sixth edge after the fence starts, and accepted requests drain within four cycles. The fence lasts at least 8 cycles before bypass, resets and clamps, so no decision sampled after the clamps assert names a port of the group.
 
 Loss of VDD_SW without a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,4 +563,4 @@ The board must keep VDD_SW in range until the clamps hold every output. The warn
    * - Total at 1.0 GHz
      - 4.5 ns
 
-The interface specification asks for 100 ns, which leaves 95 ns of margin and still holds with a core clock as slow as 40 MHz during bring-up. Decisions sampled in the four cycles after the clamps assert can still name a port of the group, but the clamped ``link_vc_avail`` of that port lets no flit launch.
+The interface specification asks for 100 ns, which leaves 95 ns of margin and still holds with a core clock as slow as 40 MHz during bring-up. Decisions sampled in the five cycles after the clamps assert can still name a port of the group, but the clamped ``link_vc_avail`` of that port lets no flit launch.

@@ -773,11 +773,22 @@ module cru_top
     .data_out (safe_scan_out[7])
   );
 
+  // DECISION REGISTER
+  // Decisions of the far tiles cannot reach the notch edges within the port
+  // budget, so every port's decision takes one more register after the clamps.
+  decision_register u_decision_register (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .valid_in  (safe_dec_valid),
+    .port_in   (safe_dec_port),
+    .cand_in   (safe_dec_cand),
+    .valid_out (dec_valid),
+    .port_out  (dec_port),
+    .cand_out  (dec_cand)
+  );
+
   // OUTPUTS
   assign req_ready = safe_req_ready;
-  assign dec_valid = safe_dec_valid;
-  assign dec_port = safe_dec_port;
-  assign dec_cand = safe_dec_cand;
   assign link_vc_avail = safe_link_vc_avail;
   assign link_tx_allow = safe_link_tx_allow;
   assign link_replay_valid = safe_link_replay_valid;

@@ -14,6 +14,7 @@ rtl/tile/cru_tile.sv
 rtl/top/congestion_collect.sv
 rtl/top/power_sequencer.sv
 rtl/top/ring_master.sv
+rtl/top/decision_register.sv
 rtl/top/cru_top.sv
 tb/model/cru_model_pkg.sv
 tb/top/cru_top_tb.sv

@@ -10,6 +10,8 @@ module cru_top_tb;
   localparam int HISTORY = 16;
   localparam int FIFO_DEPTH = 16;
   localparam int NEVER = 32'h7FFF_FFFF;
+  localparam int DECISION_LATENCY = 4;      // accept edge to allocator edge
+  localparam int FENCE_TO_ALLOCATOR = 6;    // fence edge to the first allocator edge that sees the group at 7
 
   // DESIGN PORTS
   logic                                  core_clk = 0;
@@ -126,6 +128,13 @@ module cru_top_tb;
   int group_dead_from = 0;          // allocator edge from which no decision may name the group
   int group_named_after_clamp = 0;
   bit hold_power_request = 0;
+
+  // The decision register follows the clamps by one edge, so the decisions seen at an
+  // edge belong to the group state of the edge before.
+  bit group_held_before = 1;
+  bit clear_group_pending = 0;
+  logic [PORT_BITS-1:0] held_port [PORTS];
+  logic [CAND_BITS-1:0] held_cand [PORTS];
 
   int bias_last_busy [TILES];
   int live_edge [PORTS];
@@ -381,9 +390,9 @@ module cru_top_tb;
     return group_state == G_OFF || group_state == G_WAKING || group_state == G_CLAMPED || group_state == G_FREE;
   endfunction
 
+  // Decisions are left out, since they reach the ports one edge after the clamps.
   function automatic bit group_outputs_zero();
     if (req_ready[PORTS-1:GROUP_FIRST] != 0) return 0;
-    if (dec_valid[PORTS-1:GROUP_FIRST] != 0) return 0;
     if (link_vc_avail[PORTS*VCS-1:GROUP_FIRST*VCS] != 0) return 0;
     if (link_tx_allow[PORTS-1:GROUP_FIRST] != 0) return 0;
     if (link_replay_valid[PORTS-1:GROUP_FIRST] != 0) return 0;
@@ -533,7 +542,7 @@ module cru_top_tb;
         if (!in_reset && !group_ready_all) begin
           group_state = G_FENCED;
           fence_edge = e;
-          group_dead_from = e + 5;
+          group_dead_from = e + FENCE_TO_ALLOCATOR;
           for (int q = GROUP_FIRST; q < n_ports; q++) collect_unsure[(e - 1) & (HISTORY - 1)][q] = 1;
           if (!expect_fence) fail("group req_ready fell without a power-down or a supply loss");
         end
@@ -554,14 +563,16 @@ module cru_top_tb;
     end
 
     // clamps seen after the fence
+    // The decision seen at the clamp edge was registered before the clamps and is still
+    // judged, so the group's pending requests are dropped only after it.
     if (group_state == G_FENCED && !in_reset && group_outputs_zero()) begin
-      bit differs = pending_in_group() > 0;
+      bit differs = 0;
       for (int t = 4; t < n_tiles; t++) if (prune_tile(t, 1) != "") differs = 1;
       if (differs) begin
         group_state = G_CLAMPED;
         clamp_edge = e;
         for (int p = GROUP_FIRST; p < n_ports; p++) link_reset(p);
-        clear_pending(GROUP_FIRST, PORTS - 1);
+        clear_group_pending = 1;
       end
     end
 
@@ -606,6 +617,9 @@ module cru_top_tb;
 
     // decisions
     check_decisions(e, in_reset);
+    if (clear_group_pending) clear_pending(GROUP_FIRST, PORTS - 1);
+    clear_group_pending = 0;
+    group_held_before = group_held();
 
     if (in_reset) begin
       clear_pending(0, PORTS - 1);
@@ -640,30 +654,45 @@ module cru_top_tb;
     end
   endfunction
 
-  function automatic int pending_in_group();
-    int total = 0;
-    for (int p = GROUP_FIRST; p < n_ports; p++) total += pending_count[p];
-    return total;
-  endfunction
-
   function automatic void check_decisions(int e, bit in_reset);
     int allocator_edge = e + 1;
     take_bias();
     for (int p = 0; p < n_ports; p++) begin
       bit group_port = p >= GROUP_FIRST;
+      bit group_quiet = group_port && group_held_before;
+      logic [PORT_BITS-1:0] seen_port = dec_port[p*PORT_BITS +: PORT_BITS];
+      logic [CAND_BITS-1:0] seen_cand = dec_cand[p*CAND_BITS +: CAND_BITS];
       if (group_port && group_state == G_FREE) begin
         clear_pending(p, p);
         continue;
       end
-      if (dec_valid[p] && group_port && group_held())
-        fail($sformatf("dec_valid[%0d] while the group is clamped", p));
-      if (dec_valid[p] && !in_reset) begin
+
+      // held and reset values
+      if (in_reset || group_quiet) begin
+        if (dec_valid[p] && in_reset)
+          fail($sformatf("dec_valid[%0d] at a core reset edge", p));
+        else if (dec_valid[p])
+          fail($sformatf("dec_valid[%0d] while the group is clamped", p));
+        if (seen_port !== '0 || seen_cand !== '0)
+          fail($sformatf("port %0d decision fields %0d and %0d, expected 0 in reset or clamped", p, seen_port, seen_cand));
+        held_port[p] = '0;
+        held_cand[p] = '0;
+      end else if (!dec_valid[p] && (seen_port !== held_port[p] || seen_cand !== held_cand[p])) begin
+        fail($sformatf("port %0d decision fields moved to %0d and %0d without dec_valid, held %0d and %0d",
+                       p, seen_port, seen_cand, held_port[p], held_cand[p]));
+        held_port[p] = seen_port;
+        held_cand[p] = seen_cand;
+      end
+
+      if (dec_valid[p] && !in_reset && !group_quiet) begin
         int cand = dec_cand[p*CAND_BITS +: CAND_BITS];
         int port = dec_port[p*PORT_BITS +: PORT_BITS];
+        held_port[p] = seen_port;
+        held_cand[p] = seen_cand;
         if (cand != 7 && port >= GROUP_FIRST && allocator_edge >= group_dead_from)
           fail($sformatf("port %0d decision names group port %0d after the group went off", p, port));
         if (cand != 7 && port >= GROUP_FIRST && clamp_edge != NEVER && allocator_edge > clamp_edge
-            && allocator_edge < clamp_edge + 5)
+            && allocator_edge < clamp_edge + FENCE_TO_ALLOCATOR)
           group_named_after_clamp++;
         if (pending_count[p] == 0) begin
           fail($sformatf("port %0d decision without a request", p));
@@ -676,8 +705,8 @@ module cru_top_tb;
           pending_head[p] = (pending_head[p] + 1) & (FIFO_DEPTH - 1);
           pending_count[p]--;
           if (latency > max_decision_latency) max_decision_latency = latency;
-          if (latency != 3)
-            fail($sformatf("port %0d decision latency %0d cycles, expected 3", p, latency));
+          if (latency != DECISION_LATENCY)
+            fail($sformatf("port %0d decision latency %0d cycles, expected %0d", p, latency, DECISION_LATENCY));
           if (cand != 7) begin
             bit value_unsure;
             int value = table_at(request.accept_edge - 2, port, value_unsure);
@@ -998,6 +1027,8 @@ module cru_top_tb;
       link_ramp[p] = 0;
       link_in[p] = '{default: 0};
       req_in[p] = 0;
+      held_port[p] = '0;
+      held_cand[p] = '0;
     end
     for (int s = 0; s < HISTORY; s++)
       for (int q = 0; q < n_ports; q++) begin
@@ -1228,7 +1259,7 @@ module cru_top_tb;
     end else begin
       if (clamp_edge <= fence_edge) fail("clamps asserted before the fence");
       if (clamp_edge - fence_edge < 8) fail($sformatf("fence lasted %0d cycles, the minimum DRAIN is 8", clamp_edge - fence_edge));
-      if (fence_edge + 5 > clamp_edge) fail("group values not at 7 at the allocator before the clamps");
+      if (fence_edge + FENCE_TO_ALLOCATOR > clamp_edge) fail("group values not at 7 at the allocator before the clamps");
     end
     core_cycles(200);
   endtask
@@ -1272,7 +1303,8 @@ module cru_top_tb;
         fail($sformatf("clamps %0.2f ns after power good fell, limit 4 cycles", clamp_edge * core_period - fall_time));
     end
     if (group_named_after_clamp > 0)
-      note($sformatf("%0d decisions sampled within 4 edges after the clamps named ports 32 to 63", group_named_after_clamp));
+      note($sformatf("%0d decisions sampled within %0d edges after the clamps named ports 32 to 63", group_named_after_clamp,
+                     FENCE_TO_ALLOCATOR - 1));
     expect_fence = 0;
     group_bypass_expect = 1;
     top_pwr_ctrl = 0;

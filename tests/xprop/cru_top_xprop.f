@@ -14,6 +14,7 @@ rtl/tile/cru_tile.sv
 rtl/top/congestion_collect.sv
 rtl/top/power_sequencer.sv
 rtl/top/ring_master.sv
+rtl/top/decision_register.sv
 rtl/top/cru_top.sv
 tests/xprop/cru_top_xprop_tb.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

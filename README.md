@@ -18,8 +18,8 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Modes | `func`, `func_swoff`, `shift` | all three timed and met | constrained; timing open | `constraints/` |
 | Decisions per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
 | Credit updates per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
-| Request latency to the allocator | at most 4 cycles | 3 | 3 | bench `workload` |
-| Congestion latency to the allocator | at most 6 cycles | | 5 | top bench `workload` |
+| Request latency to the allocator | at most 4 cycles | 3 | 4 | bench `workload` |
+| Congestion latency to the allocator | at most 6 cycles | | 6 | top bench `workload` |
 | Tile outline | rectangle, 1:1.5 | 109.35 x 72.90 um (1.500) | | sign-off figures |
 | Tile utilization, routed | 52% | 52.1% | | sign-off figures |
 | Tile layers | M1 to M6 | M2 to M6 used | | sign-off figures |
