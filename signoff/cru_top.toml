@@ -1,4 +1,4 @@
-include = "signoff/cru_top.limits.toml"
+include = ["signoff/cru_top.limits.toml", "signoff/cru_top.sources.toml"]
 design = "designs/cru_top.json"
 
 [files]
@@ -63,6 +63,7 @@ reason = "the board's power-good has no clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_rst_n", "core_rst_n"]
+to = ["u_ring_master.u_core_reset_sync*", "u_power_sequencer.u_ring_reset_sync*"]
 reason = "each domain's reset reaches the other through a synchronizer, for the joint power-on reset"
 
 [[crossing]]

@@ -9,6 +9,14 @@ set_false_path -hold -from [get_ports pwr_sw_good]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_sw_req]
 set_false_path -hold -to [get_ports pwr_sw_req]
 
+# RESET BOUNDS
+# A reset port's crossing path starts at its input delay, which counts from the mean clock arrival at its own
+# clock's registers and, in shift mode, includes the tester's 3 ns. Each reset crossing is therefore bounded to
+# one core period after that arrival and delay.
+set core_period [get_property [get_clocks core_clk] period]
+set core_reset_bound [expr {$core_period + [mean_clock_arrival core_clk] + $reset_delay}]
+set ring_reset_bound [expr {$core_period + [mean_clock_arrival ring_clk] + $reset_delay}]
+
 # RING_CLK TO CORE_CLK
 # The ring master holds the access fields from before its request rises until the acknowledge returns, and the
 # sequencer takes them two synchronizer stages after the request. The request, the held fields, the bypass
@@ -18,7 +26,7 @@ set_false_path -hold -to [get_ports pwr_sw_req]
 set ring_to_core [get_cells {u_ring_master.access_request_q* u_ring_master.cmd_write_q* u_ring_master.cmd_addr_q* u_ring_master.cmd_data_q* u_ring_master.bypass_q*}]
 set_max_delay 1000 -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+set_max_delay $ring_reset_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 
 # CORE_CLK TO RING_CLK
@@ -30,5 +38,5 @@ set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 set core_to_ring [get_cells {u_power_sequencer.access_ack_q* u_power_sequencer.access_rdata_q* u_power_sequencer.access_error_q* u_power_sequencer.bypass_request_q* u_power_sequencer.clamp_q* u_power_sequencer.clock_enable_q* u_power_sequencer.release_q*}]
 set_max_delay 1000 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks ring_clk]

@@ -24,7 +24,8 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: RESET
-set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+set reset_delay 400
+set_input_delay {*}$core -max $reset_delay [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # CORE_CLK: ROUTE REQUESTS AND DECISIONS
@@ -55,7 +56,7 @@ set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # RING_CLK: RESET
-set_input_delay {*}$ring -max 400 [get_ports ring_rst_n]
+set_input_delay {*}$ring -max $reset_delay [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # RING_CLK: HOST PORT

@@ -24,6 +24,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+set reset_delay 3000
 
 # CORE_CLK
 set core_inputs [get_ports {core_rst_n req_valid* req_cand_* cred_* tx_* ack_* scan_en scan_mode scan_in[0] scan_in[2]}]
