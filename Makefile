@@ -16,7 +16,7 @@ CHECK_BUILD ?= build/check
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top clean
+.PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture
 
 test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases
@@ -140,14 +140,22 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-# Each level is rebuilt from the RTL and judged whole. The tile's run must pass before the top's.
+# Each level is rebuilt from the RTL and judged whole. The tile's run must pass before the top's. The power
+# sources that the top's configuration includes are written by the top's floorplan, and the committed copy
+# must equal them. The own scripts that read the top's run (IR with VDD_SW off, the IR budget and maps)
+# follow it.
 signoff-tile: tile-handoff tile-equiv-final floorplan | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_tile
 
-signoff-top: signoff-tile top-gds top-flat-timing top-ir-switched-off floorplan-top | $(CHECK_BUILD)
+top-sources: top-floorplan
+	cmp $(TOP_BUILD)/power_sources.toml signoff/cru_top.sources.toml \
+	  || { echo "top-sources: signoff/cru_top.sources.toml differs from the floorplan's bumps"; exit 1; }
+
+signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
-signoff: signoff-tile signoff-top xprop scan-sim
+signoff: signoff-top
+	$(MAKE) top-flat-timing top-ir-switched-off xprop scan-sim
 
 # README PICTURE
 # The small pictures of the routed top and tile in doc/ are drawn from their DEFs at 0.8 and 0.2 um a pixel.

@@ -22,6 +22,9 @@ SLOTS = {
 LOGIC_SLOT = (1, 2)
 SWITCHED_TILES = (4, 5, 6, 7)
 RING_MASTER_HEIGHT = 40.0
+# The switched group's clock gates and channel clamp enable sit in the channel
+# above row 1, this far either side of the column gap.
+GATE_REACH = 10.0
 SOUTH_PIN_PITCHES = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
 
 
@@ -29,8 +32,8 @@ def up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
 
 
-def near(value, grid):
-    return round(value / grid) * grid
+def down(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
 
 
 def read_outline(path):
@@ -76,8 +79,6 @@ def main():
     parser.add_argument("--core-space", type=float, default=0.54)
     parser.add_argument("--south-pin-tracks", type=int, required=True,
                         help="pin spacing on the south edge, in tracks of each pin layer")
-    parser.add_argument("--clamp-band", type=float, required=True,
-                        help="width of the clamp rows beside the port-link edge of tiles 6 and 7")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
@@ -97,8 +98,10 @@ def main():
     die_height = up(row_y[5] + tile_height + north, ROW_HEIGHT)
 
     # NOTCH
-    notch_x = near(die_width * (1.0 - args.notch[0]), SITE_WIDTH)
-    notch_y = near(die_height * (1.0 - args.notch[1]), ROW_HEIGHT)
+    # The notch edges are rounded outward, so the allocator gets at least its
+    # share of the width and height.
+    notch_x = down(die_width * (1.0 - args.notch[0]), SITE_WIDTH)
+    notch_y = down(die_height * (1.0 - args.notch[1]), ROW_HEIGHT)
     notch_width = die_width - notch_x
     notch_height = die_height - notch_y
     logic_top = row_y[LOGIC_SLOT[1]] + tile_height
@@ -119,11 +122,8 @@ def main():
     column_east = [x + tile_width for x in column_x]
     row_north = [y + tile_height for y in row_y]
     switched = (column_x[0], row_y[0], column_east[1], row_north[1])
-    west_keepout = (0.0, row_y[2], column_x[0], die_height)
     regions = {
-        "clamp_channel": (space, row_north[1], die_width - space, row_y[2]),
-        "clamp_west": (space, row_y[0], column_x[0], row_north[1]),
-        "clamp_east": (column_east[1], row_y[0], column_east[1] + args.clamp_band, row_north[1]),
+        "channel_gates": (column_east[0] - GATE_REACH, row_north[1], column_x[1] + GATE_REACH, row_y[2]),
         "top_logic": (column_x[1], row_y[2], column_east[1], row_north[2]),
         "ring_master": (strip_west, row_north[5] - RING_MASTER_HEIGHT, notch_x - space, die_height - space),
     }
@@ -149,7 +149,6 @@ def main():
             out.write(f"set slot({tile}) {{{column_x[column]:.3f} {row_y[row]:.3f} {orient}}}\n")
         out.write(f"set switched_tiles {{{' '.join(str(tile) for tile in SWITCHED_TILES)}}}\n")
         out.write(f"set switched_box {{{' '.join(f'{value:.3f}' for value in switched)}}}\n")
-        out.write(f"set west_keepout {{{' '.join(f'{value:.3f}' for value in west_keepout)}}}\n")
         for name, box in regions.items():
             out.write(f"set region({name}) {{{' '.join(f'{value:.3f}' for value in box)}}}\n")
         out.write(f"set south_span {{{south_start:.3f} {die_width - south_keep:.3f}}}\n")

@@ -125,12 +125,6 @@ proc clear_rows {box} {
 create_blockage -region $switched_box
 clear_rows $switched_box
 
-# WEST MARGIN
-# Beside tiles 0 to 3 the west margin carries only their port links, each on
-# a straight track from its pin to the tile's. Cells there would need via
-# stacks down through the links' layers, which the 5 um margin cannot take.
-create_blockage -region $west_keepout
-clear_rows $west_keepout
 cut_rows -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
 
 # REGIONS
@@ -264,6 +258,11 @@ dict for {side clamps} $side_cells {
 }
 
 # A register or gate that serves more than one side stays with the top logic.
+# The clamps themselves are set by their pins after the first placement. The
+# channel's clamp enable and the group's clock gates get a small region at the
+# column gap, above the clock pins of tiles 4 and 7, since the gates' loads
+# alone would draw them into the switched rectangle and out to the nearest
+# always-on row at the die's edge.
 set enables {}
 dict for {side clamps} $side_cells {
   set own [lmap inst [dict get $side_enables $side] {
@@ -271,7 +270,9 @@ dict for {side clamps} $side_cells {
     set inst
   }]
   lappend enables {*}$own
-  make_region clamp_$side $region(clamp_$side) [concat $clamps $own]
+  if {$side eq "channel"} {
+    make_region channel_gates $region(channel_gates) [concat $own [cells_matching $flow(clock_gate_cells)]]
+  }
 }
 make_region top_logic $region(top_logic) [lmap inst [cells_matching $flow(top_logic_cells)] {
   if {[lsearch -exact $enables $inst] >= 0} continue

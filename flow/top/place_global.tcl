@@ -6,16 +6,92 @@ read_db $build/3_scan.odb
 flow_timing
 set_wire_rc -signal -layers $flow(signal_rc_layers)
 
+# SWITCHED OUTPUTS
+# A buffer between a switched tile's output and its clamp would sit on VDD
+# with a floating input while VDD_SW is off, so these nets stay bare wires and
+# no repair may buffer them.
+set block [ord::get_db_block]
+set switched {}
+foreach inst [$block getInsts] {
+  set supply [$inst findITerm VDD]
+  if {[[$inst getMaster] isBlock] && $supply ne "NULL" && [[$supply getNet] getName] eq "VDD_SW"} {
+    lappend switched $inst
+  }
+}
+set bare 0
+foreach tile $switched {
+  foreach iterm [$tile getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr bare
+    }
+  }
+}
+puts "place: $bare outputs of the switched tiles run bare to their clamps"
+
 # FIRST PLACEMENT
-# Only the top's own cells move. The tiles are fixed and the clamps, the
-# collect register, the sequencer and the ring master keep to their regions.
+# Only the top's own cells move. The tiles are fixed, and the channel's
+# clamps, the collect register, the sequencer and the ring master keep to
+# their regions.
 global_placement -timing_driven -density $flow(place_density)
+
+# CLAMPS BY THEIR PINS
+# Each clamp of a switched tile's output is set just outside the tile, across
+# the edge from its pin, so the bare wire to it stays short. A pin on a north
+# edge gets its clamp straight above the switched rectangle, which for tiles 5
+# and 6 is over tile 4 or 7. The clamps are then legalized and kept there.
+set halo [expr {round($flow(macro_halo) * [$block getDbUnitsPerMicron])}]
+set switched_top 0
+foreach tile $switched {
+  set switched_top [expr {max($switched_top, [[$tile getBBox] yMax])}]
+}
+set clamps {}
+foreach tile $switched {
+  set outline [$tile getBBox]
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [dict create \
+      west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+      south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    foreach load [[$iterm getNet] getITerms] {
+      set clamp [$load getInst]
+      if {[$load isOutputSignal] || [[$clamp getMaster] isBlock]} {
+        continue
+      }
+      set width [[$clamp getMaster] getWidth]
+      switch $edge {
+        west {set x [expr {[$outline xMin] - $halo - $width}]}
+        east {set x [expr {[$outline xMax] + $halo}]}
+        default {set y [expr {$switched_top + $halo}]}
+      }
+      $clamp setLocation [expr {int($x)}] [expr {int($y)}]
+      $clamp setPlacementStatus PLACED
+      lappend clamps $clamp
+    }
+  }
+}
+detailed_placement
+foreach clamp [lsort -unique $clamps] {
+  $clamp setPlacementStatus FIRM
+}
+puts "place: [llength [lsort -unique $clamps]] clamps set by their pins"
 
 # SCAN STITCH
 foreach chain $flow(scan_chains) {
   top_scan_stitch {*}$chain
 }
 scan_check_left
+
+# PORT BUFFERS
+# Every port that switches gets its own buffer beside its pin, the port links
+# of the tiles included, so the tiles' pins see the top's drive and load.
+buffer_ports -buffer_cell $flow(port_buffer)
 
 # PLACEMENT WITH THE CHAINS
 global_placement -timing_driven -incremental -density $flow(place_density)

@@ -1,7 +1,9 @@
-# Threads the top's own scan flops of one clock from a scan input port to the
-# scan input of the first tile of that chain, nearest flop first, and leaves
-# the tile chains behind them as the RTL wired them.
-proc top_scan_stitch {clock port tile pin} {
+# Threads the top's own scan flops of one clock behind the last tile of a
+# chain: from that tile's scan output pin, nearest flop first, to the chain's
+# scan output port. The tile chains ahead of them stay as the RTL wired them,
+# so every tile input is driven as in the RTL and only the scan output port
+# is rewired.
+proc top_scan_stitch {clock tile pin port} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -17,14 +19,28 @@ proc top_scan_stitch {clock port tile pin} {
     error "scan: no top flop on $clock"
   }
 
-  set port_net [[$block findBTerm $port] getNet]
+  # Placement may have buffered the tile's scan output on its way to the
+  # port. Those buffers are found here and removed once the port is rewired.
+  set bterm [$block findBTerm $port]
   set tile_pin [[$block findInst $tile] findITerm $pin]
-  if {[$tile_pin getNet] ne $port_net} {
-    error "scan: $port does not drive $tile/$pin"
+  set port_net [$tile_pin getNet]
+  set net [$bterm getNet]
+  set buffers {}
+  while {$net ne $port_net} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $buffers] > 16} {
+      error "scan: $tile/$pin does not drive $port"
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
   }
-  $tile_pin disconnect
 
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set box [$tile_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set previous $port_net
@@ -48,8 +64,16 @@ proc top_scan_stitch {clock port tile pin} {
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst QN]
   }
-  $tile_pin connect $previous
-  puts "scan: $port to $tile/$pin on $clock, [llength $flops] top flops"
+  $bterm disconnect
+  $bterm connect $previous
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "scan: $tile/$pin to $port on $clock, [llength $flops] top flops"
 }
 
 proc scan_check_left {} {

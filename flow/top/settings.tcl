@@ -16,6 +16,7 @@ set flow(ports) 64
 set flow(tile_ports) 8
 set flow(top_logic_cells) {u_congestion_collect.* u_power_sequencer.*}
 set flow(ring_master_cells) {u_ring_master.*}
+set flow(clock_gate_cells) {u_core_clock_gate.* u_ring_clock_gate.*}
 
 # PINS
 set flow(south_layers) {M3 M5 M7}
@@ -62,19 +63,23 @@ set flow(bump_point_size) 1.6
 set flow(signal_rc_layers) {M4 M5 M6 M7}
 set flow(place_density) 0.55
 set flow(max_fanout) 24
+set flow(port_buffer) BUFx3_ASAP7_75t_R
 set flow(test_inputs) {scan_en scan_mode}
 set flow(test_wire_length) 120
-set flow(setup_margin) 0
+# Repair aims 10 ps above zero, because extraction after detailed routing took
+# up to 6 ps from the last estimate on the port links of tile 7.
+set flow(setup_margin) 10
 
 # SCAN
-# The top's flops lead chains 0 and 1, ahead of tiles 0 to 3.
+# The top's flops end chains 0 and 1, behind tiles 0 to 3, so that tile 0's
+# scan input stays the port's, as in the RTL.
 set flow(scan_flop) {^DFFHQN(x[0-9])_}
 set flow(scan_twin) {SDFH\1_}
 set flow(scan_exclude) {sync_stage}
 set flow(scan_enable) scan_en
 set flow(scan_chains) {
-  {core_clk scan_in[0] u_tile0 scan_in[0]}
-  {ring_clk scan_in[1] u_tile0 scan_in[1]}
+  {core_clk u_tile3 scan_out[0] scan_out[0]}
+  {ring_clk u_tile3 scan_out[1] scan_out[1]}
 }
 
 # CLOCK TREE
@@ -87,14 +92,20 @@ set flow(cts_cluster_size) 20
 set flow(cts_cluster_diameter) 40
 set flow(cts_max_slew) 55
 set flow(cts_max_skew) 30
-set flow(hold_margin) 10
-set flow(bare_link_length) 20
+# The final timing of the routed layout found up to 8 ps less hold at FF than
+# the last repair's own estimate, so hold is repaired to 15 ps.
+set flow(hold_margin) 15
+set flow(balance_buffer) BUFx4_ASAP7_75t_L
+set flow(balance_tolerance) 10
+set flow(balance_rounds) 12
 # FF sessions see no SS setup, so hold repair there keeps a wide setup margin
 # at FF, where paths are about a third faster.
 set flow(fast_setup_margin) 300
 
 # ROUTING
 set flow(grt_adjustment) 0.25
+set flow(strongest_buffer) BUFx24_ASAP7_75t_L
+set flow(eco_setup_margin) 5
 set flow(droute_iterations) 64
 set flow(droute_seed) 1
 # A gap takes a decap or filler of its neighbours' threshold flavor, so the

@@ -46,8 +46,8 @@ TOP_LAYOUT_LIBS := $(call asap7_libs,SS,$(TOP_LAYOUT_VT)) $(TOP_TILE_LIBS)
 TOP_LAYOUT_LEFS := $(call asap7_cell_lefs,$(TOP_LAYOUT_VT)) $(TOP_TILE_LEF)
 
 # FLOORPLAN
-# Channels, margins (west, south, east, north) and the clamp band beside
-# tiles 6 and 7 in um. The notch is a share of the die's width and height.
+# Channels and margins (west, south, east, north) in um. The notch is a share
+# of the die's width and height.
 #
 # East margin. The 1,488 port links of tiles 6 and 7 run down it on M3, M5
 # and M7, which give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 vertical tracks per
@@ -57,6 +57,14 @@ TOP_LAYOUT_LEFS := $(call asap7_cell_lefs,$(TOP_LAYOUT_VT)) $(TOP_TILE_LEF)
 # 46.4 um, and the pin span keeps 1 um clear at each end. That sets 49 um,
 # where the links take 1,488 / (49 x 64.2) = 47% of the tracks.
 #
+# West margin. Every port that switches needs a buffer beside its pin, and
+# column 0 brings 6 x 8 x 93 = 4,464 port links to the west edge, 10.2 per um
+# of its 437 um. Their buffers (0.1 um2 each) and the hold buffers of the
+# links into the tiles take about 600 um2, a quarter of a 5.5 um strip, but
+# each link then drops twice to M1 and climbs back to its pin layer. With
+# 5 um the buffers filled the margin and global routing overflowed there, so
+# the margin is 12 um.
+#
 # Channels. Tile 3's north-edge signals all turn east in the channel above
 # it, toward the top logic and the notch. At 10 um that channel's east end ran
 # at 137% in global routing and kept 60 detailed-route violations. The
@@ -64,9 +72,8 @@ TOP_LAYOUT_LEFS := $(call asap7_cell_lefs,$(TOP_LAYOUT_VT)) $(TOP_TILE_LEF)
 # row grid and the tiles' snap to the tracks widen to at most 12 um, the
 # specification's limit.
 TOP_CHANNEL := 11.5
-TOP_MARGINS := 5 5 49 10
+TOP_MARGINS := 12 5 49 10
 TOP_NOTCH := 0.45 0.50
-TOP_CLAMP_BAND := 8
 TOP_SOUTH_PIN_TRACKS := 2
 
 TOP_STAMP = $(PYTHON) $(TOP_COMMON_DIR)/stamp.py --times $(TOP_BUILD)/runtimes.txt
@@ -117,7 +124,7 @@ top-synth: | top-dirs
 # FLOORPLAN
 top-floorplan: top-synth
 	$(PYTHON) $(TOP_FLOW_DIR)/floorplan.py $(TOP_TILE_LEF) --channel $(TOP_CHANNEL) \
-	  --margins $(TOP_MARGINS) --notch $(TOP_NOTCH) --clamp-band $(TOP_CLAMP_BAND) \
+	  --margins $(TOP_MARGINS) --notch $(TOP_NOTCH) \
 	  --south-pin-tracks $(TOP_SOUTH_PIN_TRACKS) \
 	  --tcl $(TOP_BUILD)/geometry.tcl --record $(TOP_BUILD)/reports/floorplan.txt
 	$(TOP_ENV) $(TOP_STAMP) $(TOP_BUILD)/2_floorplan.stamp --log $(TOP_BUILD)/logs/2_floorplan.log \
@@ -199,26 +206,41 @@ top_session = $(1) FLOW_RCX=$(TOP_RCX) $(TOP_STAMP) $(TOP_BUILD)/$(2).stamp --lo
 
 # CLOCK TREE
 top-cts: top-place-detail
-	$(call top_session,$(TOP_ENV),6_cts_slow,5_place_detail,cts.tcl,$(TOP_BUILD)/6_cts_slow.odb)
+	$(call top_session,$(TOP_ENV),6_cts_slow,5_place_detail,cts.tcl,$(TOP_BUILD)/6_cts_slow.odb,$(TOP_FLOW_DIR)/balance.tcl)
 	$(call top_session,$(TOP_FAST_ENV),6_cts,6_cts_slow,cts_fast.tcl,$(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts.def,$(TOP_LIBS_FF))
 
 # ROUTING AND FILL
 top-route: top-cts
-	$(call top_session,$(TOP_ENV),7_route_slow,6_cts,route.tcl,$(TOP_BUILD)/7_route_slow.odb)
+	$(call top_session,$(TOP_ENV),7_route_slow,6_cts,route.tcl,$(TOP_BUILD)/7_route_slow.odb,$(TOP_FLOW_DIR)/slew_nets.tcl)
 	$(call top_session,$(TOP_FAST_ENV),7_route,7_route_slow,route_fast.tcl,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.def,$(TOP_LIBS_FF))
 
+# ECO
+# The routed layout's parasitics are extracted in an OpenROAD session, and the
+# last setup misses at SS are mended by sizing on them, with only the touched
+# nets routed again.
+.PHONY: top-eco
+
+top-eco: top-route
+	$(TOP_ENV) FLOW_CORNER=SS FLOW_STAGE=7_route FLOW_RCX=$(TOP_RCX) \
+	$(TOP_STAMP) $(TOP_BUILD)/7_route_extract.stamp --log $(TOP_BUILD)/logs/7_route_extract.log \
+	  --inputs $(TOP_BUILD)/7_route.def $(TOP_TCL) $(TOP_FLOW_DIR)/extract.tcl $(TOP_KIT_FILES) $(TOP_RCX) \
+	  --settings $(TOP_VARIABLES) FLOW_RCX FLOW_CORNER FLOW_STAGE \
+	  --outputs $(TOP_BUILD)/7_route_SS.spef \
+	  -- $(TOP_OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/extract.tcl
+	$(call top_session,$(TOP_ENV),7_eco,7_route,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_route_SS.spef)
+
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-# The final views are the routed stage's, saved under the design's name.
+# The final views are the ECO stage's, saved under the design's name.
 # Extraction and the timing of each corner follow in OpenROAD sessions of
 # their own, from the DEF, since they save no stage.
 TOP_FINAL := $(addprefix $(TOP_BUILD)/$(TOP_DESIGN).,odb def v)
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_STAMP) $(TOP_BUILD)/8_final.stamp --log $(TOP_BUILD)/logs/8_final.log \
-	  --inputs $(addprefix $(TOP_BUILD)/7_route.,odb def v) \
+	  --inputs $(addprefix $(TOP_BUILD)/7_eco.,odb def v) \
 	  --outputs $(TOP_FINAL) $(addprefix $(TOP_BUILD)/8_final.,odb def v) \
-	  -- sh -c 'for suffix in odb def v; do cp $(TOP_BUILD)/7_route.$$suffix $(TOP_BUILD)/8_final.$$suffix && \
-	    cp $(TOP_BUILD)/7_route.$$suffix $(TOP_BUILD)/$(TOP_DESIGN).$$suffix || exit 1; done'
+	  -- sh -c 'for suffix in odb def v; do cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/8_final.$$suffix && \
+	    cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/$(TOP_DESIGN).$$suffix || exit 1; done'
 	$(foreach corner,SS FF,\
 	  $(if $(filter FF,$(corner)),$(TOP_FAST_ENV),$(TOP_ENV)) FLOW_CORNER=$(corner) FLOW_RCX=$(TOP_RCX) \
 	  $(TOP_STAMP) $(TOP_BUILD)/8_final_$(corner).stamp --log $(TOP_BUILD)/logs/8_final_$(corner).log \
