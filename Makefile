@@ -106,6 +106,7 @@ floorplan: tile-place-global | $(CHECK_BUILD)
 # the sign-off.
 TOP_MAX_LAYER := $(shell awk '$$1 == "set" && $$2 == "flow(max_layer)" { print $$3 }' $(TOP_FLOW_DIR)/settings.tcl)
 TOP_TARGETS := --notch 0.45,0.50 --max-channel 12 --switched u_tile4,u_tile5,u_tile6,u_tile7 \
+  --clamped u_tile4,u_tile5,u_tile6,u_tile7 \
   --orient 'u_tile6=MY' --orient 'u_tile7=MY' --orient 'u_tile*=R0' --top-layer M7 --edge-slack 0.1 \
   --side 'west+south=req_*,cred_*,tx_*,ack_*,link_*' --side 'notch_west+notch_south=dec_*' \
   --side 'north+notch_west+notch_south=core_clk,ring_clk,core_rst_n,ring_rst_n' --side 'north=ring_*,pwr_*,scan_*' \

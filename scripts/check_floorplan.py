@@ -38,6 +38,8 @@ def arguments():
                         help="rectangle in um where no instance may lie")
     parser.add_argument("--switched", metavar="INSTANCES",
                         help="comma-separated blocks whose bounding rectangle holds no standard cell")
+    parser.add_argument("--clamped", metavar="INSTANCES",
+                        help="comma-separated blocks whose outputs reach only gates that are not repeaters (clamps)")
     parser.add_argument("--notch", metavar="WIDTH,HEIGHT", help="shares of the die that a north-east notch takes")
     parser.add_argument("--notch-tolerance", type=float, default=0.005)
     parser.add_argument("--max-channel", type=float, help="widest channel between blocks in um")
@@ -196,6 +198,29 @@ def check_keepouts(block, rectangles, switched, report):
             if (every or not inst.isBlock()) and overlap(box, area) > 0:
                 faults.append(f"{inst.getName()} in the {label}")
     report.item("keepouts", faults, f"no instance in {len(areas)} keep-out areas")
+
+
+def check_clamped(block, names, report):
+    # A repeater between a switched block and its clamp would have a floating input while the block is off.
+    faults = []
+    outputs = 0
+    for name in names.split(","):
+        inst = block.findInst(name)
+        if inst is None:
+            raise CannotRun(f"--clamped names an instance that the DEF lacks: {name}")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getIoType() != "OUTPUT" or net is None or iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            outputs += 1
+            loads = [load for load in net.getITerms() if load.getInst().getName() != name]
+            if not loads or net.getBTerms():
+                faults.append(f"{name}/{iterm.getMTerm().getName()} reaches no clamp")
+            for load in loads:
+                master = load.getInst().getMaster()
+                if master.isBlock() or is_repeater(master):
+                    faults.append(f"{name}/{iterm.getMTerm().getName()} drives {load.getInst().getName()} ({master.getName()})")
+    report.item("clamped", faults, f"{outputs} outputs of {names} reach their clamps directly")
 
 
 def check_notch(block, width_share, height_share, tolerance, report):
@@ -542,6 +567,8 @@ def main():
             check_utilization(block, options.utilization, options.utilization_min, report)
         check_vt_share(block, pairs(options.vt_share, "--vt-share"), report)
         check_keepouts(block, options.keepout, options.switched, report)
+        if options.clamped:
+            check_clamped(block, options.clamped, report)
         if options.notch:
             try:
                 width_share, height_share = (float(value) for value in options.notch.split(","))
