@@ -1,6 +1,8 @@
 source $::env(FLOW_COMMON)/load.tcl
 
-read_db $build/7_route.odb
+set from $::env(FLOW_ECO_FROM)
+set corner $::env(FLOW_CORNER)
+read_db $build/$from.odb
 set ::clock_tree_built 1
 flow_timing
 set_propagated_clock [all_clocks]
@@ -11,21 +13,26 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # Extracted in a session of their own, because extraction here would drop
 # the router's patches from the saved layout.
-read_spef $build/7_route_SS.spef
-report_checks -path_delay max -group_path_count 3 -format end -digits 1
+read_spef $build/${from}_$corner.spef
+report_checks -path_delay [expr {$corner eq "FF" ? "min" : "max"}] -group_path_count 3 -format end -digits 1
 
-# SETUP BY SIZING
-# The repairs before detailed routing worked on global-route estimates, and
-# the last misses at SS are port links into the tiles a few ps short. Cells on
-# those paths are resized in place on the extracted wires, and only the nets
-# of resized or moved cells are routed again.
+# REPAIR ON THE EXTRACTED WIRES
+# The repairs before detailed routing worked on global-route estimates, which
+# left the routed top a few ps short at SS on port links into the tiles and at
+# FF on hold into them. At SS cells on failing paths are resized in place, at
+# FF hold buffers are added, and only the nets of new, resized or moved cells
+# are routed again.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $flow(eco_setup_margin) -sequence size -few_cells -skip_size_down -skip_cell_moves
+if {$corner eq "FF"} {
+  repair_timing -hold -setup_margin $flow(fast_setup_margin) -hold_margin $flow(eco_hold_margin)
+} else {
+  repair_timing -setup -setup_margin $flow(eco_setup_margin) -sequence size -few_cells -skip_size_down -skip_cell_moves
+}
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
@@ -46,15 +53,15 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched] nets of resized or moved cells routed again"
+puts "eco: $corner, [llength $touched] nets of new, resized or moved cells routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $flow(droute_iterations) \
+detailed_route -output_drc $build/reports/$::env(FLOW_ECO_TO)_drc.rpt -droute_end_iter $flow(droute_iterations) \
   -or_seed $flow(droute_seed) -verbose 1
 
 # FILL
 filler_placement $flow(fill_cells)
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/reports/7_eco_drc_filled.rpt
+detailed_route -check_only -output_drc $build/reports/$::env(FLOW_ECO_TO)_drc_filled.rpt
 
-flow_save 7_eco
+flow_save $::env(FLOW_ECO_TO)

@@ -33,18 +33,24 @@ set flow(pin_tracks) 2
 set flow(notch_setback) 0.08
 
 # POWER GRID
+# M8 and M9 carry only supply. With straps of 1.6 um every 25 um the top's
+# static drop at full load read 2.55% on VDD and 3.60% on VDD_SW against the
+# 1.8% share, mostly in the mesh between the bumps and the tiles' M6 pins.
+# Straps at the layers' widest (2.0 um) every 12.5 um brought VDD and VSS
+# under it and VDD_SW to 1.85%, so they stand every 10 um, where each
+# 16 um bump reaches two straps of its net.
 set flow(rail_width) 0.018
 set flow(m7_width) 0.544
 set flow(m7_spacing) 0.256
 set flow(m7_pitch) 10.8
 set flow(m7_offset) 2.0
-set flow(m8_width) 1.6
+set flow(m8_width) 2.0
 set flow(m8_spacing) 1.0
-set flow(m8_pitch) 25.0
+set flow(m8_pitch) 10.0
 set flow(m8_offset) 5.0
-set flow(m9_width) 1.6
+set flow(m9_width) 2.0
 set flow(m9_spacing) 1.0
-set flow(m9_pitch) 25.0
+set flow(m9_pitch) 10.0
 set flow(m9_offset) 5.0
 set flow(v6_cut_pitch) 0.078
 set flow(v8_cut_pitch) 0.114
@@ -106,6 +112,7 @@ set flow(fast_setup_margin) 300
 set flow(grt_adjustment) 0.25
 set flow(strongest_buffer) BUFx24_ASAP7_75t_L
 set flow(eco_setup_margin) 5
+set flow(eco_hold_margin) 10
 set flow(droute_iterations) 64
 set flow(droute_seed) 1
 # A gap takes a decap or filler of its neighbours' threshold flavor, so the

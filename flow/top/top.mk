@@ -215,19 +215,26 @@ top-route: top-cts
 	$(call top_session,$(TOP_FAST_ENV),7_route,7_route_slow,route_fast.tcl,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.def,$(TOP_LIBS_FF))
 
 # ECO
-# The routed layout's parasitics are extracted in an OpenROAD session, and the
-# last setup misses at SS are mended by sizing on them, with only the touched
-# nets routed again.
+# Each routed stage's parasitics are extracted in an OpenROAD session, and
+# the last misses are mended on them: setup at SS by sizing, then hold at FF
+# by buffers, each with only the touched nets routed again.
 .PHONY: top-eco
 
+# $(call top_extract,ENV,STAGE,CORNER)
+top_extract = $(1) FLOW_CORNER=$(3) FLOW_STAGE=$(2) FLOW_RCX=$(TOP_RCX) \
+  $(TOP_STAMP) $(TOP_BUILD)/$(2)_extract_$(3).stamp --log $(TOP_BUILD)/logs/$(2)_extract_$(3).log \
+    --inputs $(TOP_BUILD)/$(2).def $(TOP_TCL) $(TOP_FLOW_DIR)/extract.tcl $(TOP_KIT_FILES) $(TOP_LIBS_FF) $(TOP_RCX) \
+    --settings $(TOP_VARIABLES) FLOW_RCX FLOW_CORNER FLOW_STAGE \
+    --outputs $(TOP_BUILD)/$(2)_$(3).spef \
+    -- $(TOP_OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/extract.tcl
+
 top-eco: top-route
-	$(TOP_ENV) FLOW_CORNER=SS FLOW_STAGE=7_route FLOW_RCX=$(TOP_RCX) \
-	$(TOP_STAMP) $(TOP_BUILD)/7_route_extract.stamp --log $(TOP_BUILD)/logs/7_route_extract.log \
-	  --inputs $(TOP_BUILD)/7_route.def $(TOP_TCL) $(TOP_FLOW_DIR)/extract.tcl $(TOP_KIT_FILES) $(TOP_RCX) \
-	  --settings $(TOP_VARIABLES) FLOW_RCX FLOW_CORNER FLOW_STAGE \
-	  --outputs $(TOP_BUILD)/7_route_SS.spef \
-	  -- $(TOP_OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/extract.tcl
-	$(call top_session,$(TOP_ENV),7_eco,7_route,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_route_SS.spef)
+	$(call top_extract,$(TOP_ENV),7_route,SS)
+	FLOW_CORNER=SS FLOW_ECO_FROM=7_route FLOW_ECO_TO=7_eco_slow \
+	$(call top_session,$(TOP_ENV),7_eco_slow,7_route,eco.tcl,$(TOP_BUILD)/7_eco_slow.odb $(TOP_BUILD)/7_eco_slow.def,$(TOP_BUILD)/7_route_SS.spef)
+	$(call top_extract,$(TOP_FAST_ENV),7_eco_slow,FF)
+	FLOW_CORNER=FF FLOW_ECO_FROM=7_eco_slow FLOW_ECO_TO=7_eco \
+	$(call top_session,$(TOP_FAST_ENV),7_eco,7_eco_slow,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_eco_slow_FF.spef $(TOP_LIBS_FF))
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 # The final views are the ECO stage's, saved under the design's name.
