@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone.
 
 Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
 
@@ -93,6 +93,32 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - Decisions of the far tiles miss setup at SS in the top flow's run through clock tree synthesis: ``u_tile5`` to ``dec_cand[138]`` has a slack of -159.4 ps. The tile's output leaves about 234 ps after the mean clock arrival, and about 300 um of buffered wire from tile 5's north edge to the notch edge takes 409 ps, where the port budget leaves about 250 ps.
      - A
      - A top register stage (``decision_register``) on ``dec_valid``, ``dec_port`` and ``dec_cand`` of all 64 ports, after the clamps and reset by ``core_rst_n``. The run from a tile to it is a whole cycle inside the top. It uses the spare stage of both paths, so request latency is 4 of 4 and congestion latency 6 of 6, and every port has the same decision latency.
-     - Top bench runs, which check a latency of exactly 4 on every decision and a congestion latency of at most 6 (``workload`` measures 4 and 6), and decision outputs at 0 in reset and from the edge after the clamps. Timing of the top with the register is not yet rerun.
+     - Top bench runs, which check a latency of exactly 4 on every decision and a congestion latency of at most 6 (``workload`` measures 4 and 6), and decision outputs at 0 in reset and from the edge after the clamps. Top sign-off run of ``runs/top-route-2.rst``, where the decision outputs are no longer among the worst paths.
+
+   * - 17
+     - Without placement regions for the port-link clamps, repair can put buffers between a switched tile's output and its clamp. With VDD_SW off those buffers sit on VDD with floating inputs (crowbar current, and drop on VDD).
+     - A
+     - The outputs of tiles 4 to 7 are bare nets that no repair may buffer, and each clamp is placed just outside the tile across the edge from its pin and kept there.
+     - Floorplan check item ``clamped`` in ``make signoff``. It passes on the current layout and failed on the earlier one, where 917 outputs drove buffers.
+   * - 18
+     - The notch came out at 44.99% of the width, 16 nm short of the allocator's 45%, because its edge was rounded to the nearest site.
+     - B
+     - The notch edges round outward to the site and row grid.
+     - Floorplan report and floorplan check item ``notch`` (45.01% and 50.00%).
+   * - 19
+     - The joint reset is seen through synchronizers. A core reset that starts within 2 to 3 core cycles after a ring reset ends still looks joint and resets the power state, and a core reset shorter than a ring period can pass unseen on the ring side.
+     - B
+     - The interface specification now requires a joint reset of at least 12 ns and at least 4 core cycles between a reset of one domain and the end of the other's.
+     - Not covered by a bench run. The rule is for the chip's reset controller.
+   * - 20
+     - With a 400 ps input budget, ``core_rst_n`` must reach every core register across the die within the rest of one cycle, which an estimate from the plan's wire delays puts at its limit.
+     - B
+     - None needed on the measured layout. The reset is timed as an ordinary input in every mode.
+     - Top sign-off run (slack check), where the reset paths meet at SS.
+   * - 21
+     - The clock balance makes the top's insertion delay about 130 ps longer, which comes out of the chip's budget at the ports if the chip's tree does not allow for it.
+     - B
+     - The integration notes give the insertion delay, and the run records give the measured latency.
+     - ``doc/integration.rst``, section Clocks and resets.
 
 The first review also recomputed, and found to close, the request pipeline timing, the port and decision widths, the west and north pin counts, the die and notch proportions, the M7 capacity over column 0, the buffered wire delay against the 400, 450 and 500 ps budgets, and the east margin's track count (about 53%). With six candidates the east margin carries 1,488 port links instead of 1,200, which filled 70% of its tracks and left routing errors at the south pin block in a trial route, so it was widened from 35 um to 49 um.

@@ -45,7 +45,7 @@ Each level has one SDC per mode. ``func_swoff`` at the top holds the clamp, fenc
 
 The only timing exceptions are these, each with its reason above it in ``crossings.sdc``:
 
-- crossings between ``ring_clk`` and ``core_clk`` (held register fields, request and acknowledge of the register handshakes, bypass request, force and state, the group's ring clock enable and release, and each reset into the other clock's synchronizer), bounded to 1.0 ns with ``set_max_delay -ignore_clock_latency`` and no hold check;
+- crossings between ``ring_clk`` and ``core_clk`` (held register fields, request and acknowledge of the register handshakes, bypass request, force and state, the group's ring clock enable and release, and each reset into the other clock's synchronizer), bounded to 1.0 ns with ``set_max_delay -ignore_clock_latency`` and no hold check. A reset port's bound counts one core period after its own input delay and the mean clock arrival that the delay counts from, so it also holds in ``shift``, where the tester's delay is 3 ns;
 - the sequencer's static enables to the board, ``pwr_sw_good`` into its synchronizer and ``pwr_sw_req`` out, bounded the same way.
 
 The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live.
@@ -62,12 +62,19 @@ An at-speed pattern that captures the end of an unconstrained or relaxed path ca
 Scan
 ----
 
-The top has four chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``: 0 always-on ``core_clk`` (the top's flops, then tiles 0 to 3), 1 always-on ``ring_clk``, 2 switched ``core_clk`` (tiles 4 to 7), 3 switched ``ring_clk``. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. ``make scan-sim`` traces every chain in the final netlists and shifts through it.
+The top has four chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``: 0 always-on ``core_clk`` (tiles 0 to 3, then the top's flops), 1 always-on ``ring_clk``, 2 switched ``core_clk`` (tiles 4 to 7), 3 switched ``ring_clk``. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. ``make scan-sim`` traces every chain in the final netlists and shifts through it.
+
+Clocks and resets
+-----------------
+
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest. The insertion delay at the top's registers is therefore about 0.4 ns at SS, a figure that the chip's clock tree must allow for at the ports. The run record of the top gives the measured latency and skew.
+
+Both resets are synchronous and timed as ordinary inputs. A joint power-on reset must hold ``core_rst_n`` and ``ring_rst_n`` low together for at least 12 ns, and a reset of one domain alone must start at least 4 core cycles after the other domain's reset ends (interface specification, section Resets of one domain alone).
 
 Power
 -----
 
-VDD feeds the top and tiles 0 to 3, VDD_SW tiles 4 to 7, and VSS is shared. The tile's supply pins are on M6. The top's grid runs to an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7. The board must keep VDD_SW in range for at least 100 ns after it drops ``pwr_sw_good`` without a request, so that the clamps assert before the group's outputs fail. No isolation or level-shifting cell is needed beyond the RTL's clamps.
+VDD feeds the top and tiles 0 to 3, VDD_SW tiles 4 to 7, and VSS is shared. The tile's supply pins are on M6. The top's grid runs to an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7. The board must keep VDD_SW in range for at least 100 ns after it drops ``pwr_sw_good`` without a request, so that the clamps assert before the group's outputs fail. No isolation or level-shifting cell is needed beyond the RTL's clamps. Each output of tiles 4 to 7 runs as a bare wire to its clamp, which sits just outside the tile across the edge from its pin, because a buffer ahead of the clamp would have a floating input with VDD_SW off. The floorplan check's ``clamped`` item holds the layout to that.
 
 Known limits of this release
 ----------------------------

@@ -470,6 +470,7 @@ Resets of one domain alone
 
 - ``core_rst_n`` alone: every ``core_clk`` register of every tile takes its reset value. Counters, sequence numbers, limits, enables and sticky flags are cleared, so every port is disabled and must be programmed again. The top's collect register takes 7 for every port. The sequencer, its registers and the switched group's power state are unchanged. A ring access that is waiting on a tile's core side waits until the reset ends and is then carried out, so a write can land after the reset.
 - ``ring_rst_n`` alone: the ring master and every ring node take their reset values, except the ring master's bypass state and its synchronizers from the sequencer, which are reset only by the joint reset so that bypass keeps matching the group's power state. The command in flight gets no response, and the host must send it again. A write that had reached the core side stays done. Tile registers, the sequencer and the switched group are unchanged. The group's ring nodes stay in reset until the group's ring reset release passes its synchronizer again.
+- The joint reset is seen by each domain through a two-stage synchronizer of the other domain's reset. A joint (power-on) reset must therefore hold both ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles (12 ns), or the ring side can miss it. A reset of one domain alone must begin at least 4 ``core_clk`` cycles after a reset of the other domain ends, because until then the sequencer still sees the other reset through its synchronizer and takes the pair for a joint reset.
 - While a domain is in reset its ports accept nothing: ``req_ready``, every valid and ``ring_cmd_ready`` are 0, and congestion is 7.
 - The top's decision register is reset by ``core_rst_n`` at the same edges as the tiles. ``dec_valid``, ``dec_port`` and ``dec_cand`` are 0 at every edge at which ``core_rst_n`` is sampled low, and stay 0 until the first decision after the reset.
 - The first request, credit return, launch or ring command in the first cycle after the reset ends is taken normally.

@@ -94,3 +94,14 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 64,333 with tiles
      - ``top-route.rst``
+   * - top route 2
+     - a633ca3
+     - top
+     - GDS, whole sign-off run, flat timing
+     - +6.7
+     - 0
+     - +0.7 (FF)
+     - 333 tracks
+     - 0
+     - 65,930 with tiles
+     - ``top-route-2.rst``
