@@ -31,7 +31,8 @@ global_route -start_incremental
 if {$corner eq "FF"} {
   repair_timing -hold -setup_margin $flow(fast_setup_margin) -hold_margin $flow(eco_hold_margin)
 } else {
-  repair_timing -setup -setup_margin $flow(eco_setup_margin) -sequence size -few_cells -skip_size_down -skip_cell_moves
+  repair_timing -setup -setup_margin $flow(eco_setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down
 }
 detailed_placement
 set touched {}
