@@ -17,7 +17,7 @@ CHECK_BUILD ?= build/check
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
-.PHONY: xprop scan-sim readme-picture
+.PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
 test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases
 
@@ -156,7 +156,31 @@ signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
 signoff: signoff-top
-	$(MAKE) top-flat-timing top-ir-switched-off xprop scan-sim
+	$(MAKE) top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim
+
+# IR BUDGET AND MAPS
+# The drops of both levels add, so the tile's and the top's drop of each rail, and VDD's with VDD_SW off, are
+# summed and held at 1.25 times full load to the specification's 3%. The maps are drawn from the sign-off runs
+# into build/signoff/maps, and ir-pictures copies them to doc/.
+IR_MAPS := build/signoff/maps
+IR_RUNS := build/signoff
+IR_MAP = $(PYTHON) scripts/ir_map.py
+
+ir-budget: | $(CHECK_BUILD)
+	$(PYTHON) scripts/ir_budget.py --tile $(IR_RUNS)/cru_tile/report.json --top $(IR_RUNS)/cru_top/report.json \
+	  --switched-off $(TOP_BUILD)/reports/ir_switched_off.txt | tee $(CHECK_BUILD)/ir_budget.txt
+
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	$(IR_MAP) $(IR_RUNS)/cru_top/ir/VDD.voltage.csv --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(TOP_TILE_LEF) \
+	  --run "top sign-off run" -o $(IR_MAPS)/ir_top_vdd.png
+	$(IR_MAP) $(IR_RUNS)/cru_top/ir/VDD_SW.voltage.csv --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(TOP_TILE_LEF) \
+	  --run "top sign-off run" -o $(IR_MAPS)/ir_top_vdd_sw.png
+	$(IR_MAP) $(IR_RUNS)/cru_tile/ir/VDD.voltage.csv --def $(TILE_BUILD)/$(TILE_TOP).def \
+	  --run "tile sign-off run" -o $(IR_MAPS)/ir_tile_vdd.png
+
+ir-pictures: ir-maps
+	cp $(IR_MAPS)/ir_top_vdd.png $(IR_MAPS)/ir_top_vdd_sw.png $(IR_MAPS)/ir_tile_vdd.png doc/
 
 # README PICTURE
 # The small pictures of the routed top and tile in doc/ are drawn from their DEFs at 0.8 and 0.2 um a pixel.

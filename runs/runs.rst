@@ -103,5 +103,5 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - +0.7 (FF)
      - 333 tracks
      - 0
-     - 65,930 with tiles
+     - 66,079 with tiles
      - ``top-route-2.rst``
