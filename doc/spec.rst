@@ -130,7 +130,7 @@ Every level is signed off in three modes. The case analysis of each mode is set 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are set by the switch around the unit. The top spends much of each cycle on wire: decisions of tile 5 travel about 300 um to the notch's west edge, port links of tiles 6 and 7 run along the east margin to the south edge, the switched tiles' outputs pass a clamp, and the resets fan out from the notch's inner corner to all eight tiles. We therefore split each budget unevenly. A tile output leaves a register beside its pin and must reach the pin within 200 ps of the clock, so the tile's output budget is 800 ps and the top keeps 300 ps of its own 500 ps. A tile input keeps the top's budget plus 100 ps for the run from the top pin, except the reset, which gets 250 ps. The top's flat timing checks the split on the routed design.
+The top's budgets are set by the switch around the unit. The top spends much of each cycle on wire: decisions of tile 5 travel about 300 um to the notch's west edge, port links of tiles 6 and 7 run along the east margin to the south edge, the switched tiles' outputs pass a clamp, and the resets fan out from the notch's inner corner to all eight tiles. We therefore split each budget unevenly. A tile output leaves a register beside its pin and must reach the pin within 200 ps of the clock, so the tile's output budget is 800 ps and the top keeps 300 ps of its own 500 ps. A tile input keeps the top's budget plus 100 ps for the run from the top pin, except the reset, which gets 250 ps. The top's flat timing checks the split on the routed design. Port budgets count from the mean clock arrival at the registers, so the top's clock tree lines the tiles' registers up with its own: delay buffers go in front of each tile clock pin and each leaf group of top registers until every group lies within about 10 ps of the latest at SS, a tile counted to its registers through its view's clock tree path (about 170 ps for ``core_clk``).
 
 Decisions do not fit this split. In the top flow's run through clock tree synthesis, a decision of tile 5 (``u_tile5`` to ``dec_cand[138]``) left the tile about 234 ps after the mean clock arrival and took 409 ps over about 300 um of buffered wire to the notch edge, where the split leaves about 250 ps (slack -159.4 ps at SS). Decisions therefore pass the top's decision register. The run from a tile to that register is a whole core cycle inside the top, and the top's 500 ps output budget applies from the register to the notch pins.
 
@@ -299,11 +299,11 @@ The top places tiles in slots of one tile plus a 10 um channel, in two columns o
    * - Margins (west, south, east, north)
      - 5, 5, 35, 10 um
      - 5, 5, 35, 10 um
-     - 5.0, 5.1, 49.0, 10.3 um
-   * - Die width: 5 + 2 tiles + channel + east margin
+     - 12.0, 5.1, 49.0, 10.3 um
+   * - Die width: west margin + 2 tiles + channel + east margin
      - 240 um
      - 254 um
-     - 284.3 um
+     - 291.3 um
    * - Die height: 5 + 6 tiles + 5 channels + 10
      - 443 um
      - 473 um
@@ -311,11 +311,11 @@ The top places tiles in slots of one tile plus a 10 um channel, in two columns o
    * - Notch (45% of the width, 50% of the height)
      - 108 x 221 um
      - 114 x 237 um
-     - 127.9 x 255.4 um
+     - 131.1 x 255.4 um (45.01%, 50.00%)
    * - West leg: column 0 and a strip along the notch
      - 132 um (strip 32 um)
      - 140 um (strip 33 um)
-     - 156.3 um (strip 42.0 um)
+     - 160.2 um (strip 38.8 um)
    * - Notch south edge, in the channel between rows 2 and 3
      - y = 221 um (channel 214 to 224)
      - y = 237 um (channel 229 to 239)
@@ -323,7 +323,9 @@ The top places tiles in slots of one tile plus a 10 um channel, in two columns o
 
 Column 0 sends its port links straight out of the west edge. Tiles 6 and 7 are mirrored so that their port links face the east margin, which carries their wires to the south edge. At 4 candidates that is 1,200 wires on 2,248 vertical tracks of M3, M5 and M7 in a 35 um margin, 53% used. With 6 candidates it is 1,488 wires, which filled 70% of the 35 um margin and left routing errors at the south pin block in a trial route, so the east margin is 49 um. Channels came out at 11.5 um between the columns and 11.6 um between rows, under the 12 um limit. Decisions of column 0 leave the north edges into the row channels and reach the notch's west edge, with M7 over column 0 as the vertical route. Tiles 6 and 7 send their decisions north through the top-logic slot to the notch's south edge. The broadcast trunk runs on M7 over column 0, and the ring master sits at the north end of the strip, next to the ring pins.
 
-The switched group is one rectangle (rows 0 and 1 of both columns), so VDD_SW straps and bumps cover only those tiles. Every top row is on VDD, and no top cell is placed inside the rectangle (the channel between rows 0 and 1 is blocked). The clamps for decisions, congestion, ring and scan outputs sit in the channel between rows 1 and 2, where the die narrows, reached over tiles 4 and 7 on M7 from tiles 5 and 6. The clamps for port-link outputs sit in the west margin (tiles 4 and 5) and the east margin (tiles 6 and 7).
+The switched group is one rectangle (rows 0 and 1 of both columns), so VDD_SW straps and bumps cover only those tiles. Every top row is on VDD, and no top cell is placed inside the rectangle (the channel between rows 0 and 1 is blocked). The clamps for decisions, congestion, ring and scan outputs sit in the channel between rows 1 and 2, where the die narrows, reached over tiles 4 and 7 on M7 from tiles 5 and 6. The clamps for port-link outputs sit in the west margin (tiles 4 and 5) and the east margin (tiles 6 and 7). Every clamp stands just outside its tile, across the edge from its pin, and the wire from the pin to it carries no buffer, because a buffer there would sit on VDD with a floating input while VDD_SW is off.
+
+The west margin is 12 um rather than the plan's 5 um. Every port that switches needs a buffer beside its pin, and column 0 brings 4,464 port links to the west edge, 10.2 per um. Their buffers and the hold buffers of the links into the tiles filled a 5 um margin and overflowed global routing there.
 
 Power
 -----
@@ -381,7 +383,7 @@ The limit is a static drop of 3% on each rail at 1.25 times full-load power. Sta
      - 15.1 mV
      - 3.0%
 
-The tile's grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7. VDD must also meet the limit with VDD_SW off, which a script of the project checks at SS.
+The tile's grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7. The mesh has a 2.0 um strap of each net every 10 um on both layers, the layers' widest straps. With one 1.6 um strap every 25 um the top's drop read 2.55% (VDD), 3.60% (VDD_SW) and 2.47% (VSS) against its 1.8% share. VDD must also meet the limit with VDD_SW off, which a script of the project checks at SS.
 
 Test
 ----
