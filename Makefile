@@ -19,7 +19,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases
+test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -135,6 +135,37 @@ floorplan-cases: | $(CHECK_BUILD)
 	grep -qx 'FAIL pin_sides: req_valid\[1\] on the north edge, not west' $(CHECK_BUILD)/floorplan_tile_pin_north.txt
 	test $$(grep -c '^FAIL' $(CHECK_BUILD)/floorplan_tile_pin_north.txt) -eq 1
 	@echo "floorplan_cases: 2 passed, 0 failed"
+
+# IR SCRIPT CASES
+# A voltage file cut short in its last line must stop the map with exit code 1 and draw nothing, and a
+# switched-off report without its verdict line must leave the budget undecided with exit code 2.
+IR_CASE := $(CHECK_BUILD)/ir_cases
+IR_CASE_HEADER := Instance,Terminal,Layer,X location,Y location,Voltage
+IR_CASE_DROP = {"name": "drop/$(1)", "status": "pass", "text": "$(2) % (at most $(3)), 1.00 mV at u_a (1.0, 1.0)"}
+
+.PHONY: ir-cases
+
+ir-cases: | $(CHECK_BUILD)
+	rm -rf $(IR_CASE) && mkdir -p $(IR_CASE)
+	printf '$(IR_CASE_HEADER)\nu_a,VDD,M1,1.0,1.0,0.629000\nu_b,VDD,M1,2.0,2.0,0.628500\n' > $(IR_CASE)/whole.voltage.csv
+	$(PYTHON) scripts/ir_map.py $(IR_CASE)/whole.voltage.csv --supply 0.63 --die 4 4 --level case -o $(IR_CASE)/whole.png
+	head -c -4 $(IR_CASE)/whole.voltage.csv > $(IR_CASE)/cut.voltage.csv
+	status=0; $(PYTHON) scripts/ir_map.py $(IR_CASE)/cut.voltage.csv --supply 0.63 --die 4 4 --level case \
+	  -o $(IR_CASE)/cut.png 2> $(IR_CASE)/cut.log || status=$$?; test $$status -eq 1
+	grep -q 'cut short' $(IR_CASE)/cut.log
+	test ! -e $(IR_CASE)/cut.png
+	echo '{"checks": {"ir": {"items": [$(call IR_CASE_DROP,VDD,0.3,0.6), $(call IR_CASE_DROP,VSS,0.3,0.6)]}}}' \
+	  > $(IR_CASE)/tile.json
+	echo '{"checks": {"ir": {"items": [$(call IR_CASE_DROP,VDD,1.2,1.8), $(call IR_CASE_DROP,VDD_SW,1.2,1.8), $(call IR_CASE_DROP,VSS,1.2,1.8)]}}}' \
+	  > $(IR_CASE)/top.json
+	printf 'ir_drop_mv 7.56\nir_drop_pct 1.200\nlimit_pct 1.8\nPASS VDD with VDD_SW off\n' > $(IR_CASE)/whole_switched_off.txt
+	$(PYTHON) scripts/ir_budget.py --tile $(IR_CASE)/tile.json --top $(IR_CASE)/top.json \
+	  --switched-off $(IR_CASE)/whole_switched_off.txt > $(IR_CASE)/whole_budget.txt
+	head -n 2 $(IR_CASE)/whole_switched_off.txt > $(IR_CASE)/cut_switched_off.txt
+	status=0; $(PYTHON) scripts/ir_budget.py --tile $(IR_CASE)/tile.json --top $(IR_CASE)/top.json \
+	  --switched-off $(IR_CASE)/cut_switched_off.txt > $(IR_CASE)/cut_budget.txt || status=$$?; test $$status -eq 2
+	grep -qx 'IR BUDGET CANNOT JUDGE' $(IR_CASE)/cut_budget.txt
+	@echo "ir_cases: the whole inputs passed, the cut voltage file and switched-off report failed as they must"
 
 # MODELS
 model:

@@ -164,8 +164,11 @@ def parse_arguments():
 
 def main():
     arguments = parse_arguments()
-    import klayout.db as db
-    import klayout.lay as lay
+    try:
+        import klayout.db as db
+        import klayout.lay as lay
+    except ImportError:
+        raise InputError("this Python has no klayout module; run the script with $PYTHON_EXE")
 
     voltages = Path(arguments.voltages)
     net = arguments.net or voltages.name.split(".")[0]
@@ -276,11 +279,15 @@ def main():
     if arguments.bumps:
         half = arguments.bump_size / 2.0
         with open(arguments.bumps) as handle:
-            for entry in csv.DictReader(handle):
-                if entry["net"] == net:
+            for number, entry in enumerate(csv.DictReader(handle), start=2):
+                try:
+                    if entry["net"] != net:
+                        continue
                     x, y = float(entry["x_um"]), float(entry["y_um"])
-                    shapes("bumps").insert(db.DBox(x - half, y - half, x + half, y + half))
-                    bump_count += 1
+                except (KeyError, TypeError, ValueError):
+                    raise InputError(f"{arguments.bumps} line {number}: cannot read net, x_um and y_um")
+                shapes("bumps").insert(db.DBox(x - half, y - half, x + half, y + half))
+                bump_count += 1
 
     # WORST PIN
     _, worst_x, worst_y, _ = worst

@@ -154,9 +154,11 @@ if {[llength $missing] > 0} {
 # The bumps feed VDD at their source points, and the drop is read from the
 # lowest voltage at any instance pin.
 # The solver feeds a net on the kit's top layer (Pad), above the M9 mesh. In
-# this session alone each source point gets a V9 cut up to a Pad landing,
-# where its source is attached. The floorplan's list gives place and size,
-# and the solver also wants the voltage on every line.
+# this session alone each source point gets a Pad landing of the point's size,
+# with V9 cuts over all of it as under a bump. One cut a point put 6.3 ohm in
+# series with each point, which more than doubled the drop. The floorplan's
+# list gives place and size, and the solver also wants the voltage on every
+# line.
 set volts $::env(IR_VOLTS)
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set sources [file rootname $report]_VDD.vsrc
@@ -180,12 +182,39 @@ set cut [$tech findVia $::env(IR_PAD_VIA)]
 if {$cut eq "NULL"} {
   error "ir: the kit has no via $::env(IR_PAD_VIA)"
 }
+set cut_size 0
+foreach box [$cut getBoxes] {
+  if {[[$box getTechLayer] getType] eq "CUT"} {
+    set cut_size [$box getDX]
+    set cut_spacing [[$box getTechLayer] getSpacing]
+  }
+}
+if {$cut_size == 0} {
+  error "ir: $::env(IR_PAD_VIA) has no cut"
+}
+set cut_pitch [expr {$cut_size + $cut_spacing}]
+set pad_layer [$tech findLayer Pad]
+set cuts 0
 set handle [open $::env(IR_SOURCES)]
 while {[gets $handle line] >= 0} {
-  lassign [split $line ,] x y
-  odb::dbSBox_create $pads $cut [expr {round($x * $micron)}] [expr {round($y * $micron)}] STRIPE
+  lassign [split $line ,] x y size
+  set x [expr {round($x * $micron)}]
+  set y [expr {round($y * $micron)}]
+  set half [expr {round($size * $micron / 2.0)}]
+  odb::dbSBox_create $pads $pad_layer [expr {$x - $half}] [expr {$y - $half}] \
+    [expr {$x + $half}] [expr {$y + $half}] STRIPE
+  set count [expr {max(1, (2 * $half - $cut_size) / $cut_pitch + 1)}]
+  set first [expr {-($count - 1) * $cut_pitch / 2}]
+  for {set row 0} {$row < $count} {incr row} {
+    for {set column 0} {$column < $count} {incr column} {
+      odb::dbSBox_create $pads $cut [expr {$x + $first + $column * $cut_pitch}] \
+        [expr {$y + $first + $row * $cut_pitch}] STRIPE
+      incr cuts
+    }
+  }
 }
 close $handle
+puts "ir: $points source points, [expr {$cuts / $points}] V9 cuts each"
 set voltages [file rootname $report]_VDD.csv
 analyze_power_grid -net VDD -vsrc $sources -voltage_file $voltages \
   -error_file [file rootname $report]_VDD_errors.txt
