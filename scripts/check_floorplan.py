@@ -223,6 +223,20 @@ def check_clamped(block, names, report):
     report.item("clamped", faults, f"{outputs} outputs of {names} reach their clamps directly")
 
 
+def clamps_of(block, names):
+    """Instances that an output of the named blocks drives directly: their clamps."""
+    found = set()
+    for name in names.split(",") if names else []:
+        inst = block.findInst(name)
+        if inst is None:
+            raise CannotRun(f"--clamped names an instance that the DEF lacks: {name}")
+        for iterm in inst.getITerms():
+            if iterm.getIoType() == "OUTPUT" and iterm.getNet() is not None:
+                found.update(load.getInst().getName() for load in iterm.getNet().getITerms()
+                             if load.getInst().getName() != name)
+    return found
+
+
 def check_notch(block, width_share, height_share, tolerance, report):
     die = block.getDieArea()
     inner = [(name, start) for name, start, end in die_edges(block) if name.startswith("notch")]
@@ -591,8 +605,10 @@ def main():
                        "notch": [float(share) for share in options.notch.split(",")] if options.notch else None}
             check_flow(pairs(options.flow, "--flow"), targets, report)
         if options.scan_chains is not None:
+            # Synthesis renames the clamps' gates, so the clamps of --clamped blocks pass by name too.
+            through = options.scan_through + sorted(clamps_of(block, options.clamped))
             check_scan(block, options.scan_chains, pairs(options.scan_clock, "--scan-clock"), options.unscanned,
-                       options.scan_through, pairs(options.scan_blocks, "--scan-blocks"), options.scan_flopless, report)
+                       through, pairs(options.scan_blocks, "--scan-blocks"), options.scan_flopless, report)
     except Exception as reason:
         # Anything that stops a check fails the run, with its own exit code.
         print(f"ERROR {type(reason).__name__ if not isinstance(reason, CannotRun) else 'cannot run'}: {reason}")

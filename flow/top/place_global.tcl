@@ -82,6 +82,51 @@ foreach clamp [lsort -unique $clamps] {
 }
 puts "place: [llength [lsort -unique $clamps]] clamps set by their pins"
 
+# INPUTS ACROSS THE SWITCHED CHANNEL
+# Tiles 5 and 6 face the channel inside the switched rectangle, where no cell
+# may stand. A repeater that repair wants on the way to one of their north
+# pins is legalized out to the die's south edge, and the reset into tile 5
+# took such a 235 um detour. Each of these pins therefore gets its own buffer
+# straight above the rectangle, and the wire from it to the pin stays bare.
+set reached {}
+foreach tile $switched {
+  set outline [$tile getBBox]
+  if {[$outline yMax] >= $switched_top} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$outline yMax] - [$pin yMax] > [$pin yMax] - [$pin yMin]} {
+      continue
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [regexp {^TIE} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / [$block getDbUnitsPerMicron]}]
+    set y [expr {double($switched_top + $halo) / [$block getDbUnitsPerMicron]}]
+    set buffer [insert_buffer -buffer_cell $flow(reach_buffer) -load_pins [get_pins [$tile getName]/[[$iterm getMTerm] getName]] \
+      -location [list $x $y] -buffer_name reach -net_name reach_net]
+    lappend reached [$block findInst [get_full_name $buffer]]
+    $net setDoNotTouch 0
+    [$iterm getNet] setDoNotTouch 1
+  }
+}
+detailed_placement
+foreach buffer $reached {
+  $buffer setPlacementStatus FIRM
+}
+puts "place: [llength $reached] inputs of tiles across the switched channel buffered above it"
+
 # SCAN STITCH
 foreach chain $flow(scan_chains) {
   top_scan_stitch {*}$chain

@@ -70,6 +70,7 @@ set flow(signal_rc_layers) {M4 M5 M6 M7}
 set flow(place_density) 0.55
 set flow(max_fanout) 24
 set flow(port_buffer) BUFx3_ASAP7_75t_R
+set flow(reach_buffer) BUFx12f_ASAP7_75t_L
 set flow(test_inputs) {scan_en scan_mode}
 set flow(test_wire_length) 120
 # Repair aims 10 ps above zero, because extraction after detailed routing took
