@@ -67,7 +67,7 @@ The top has four chains, each within one power domain and one clock, with its ow
 Clocks and resets
 -----------------
 
-Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest. The insertion delay at the top's registers is therefore about 0.4 ns at SS, a figure that the chip's clock tree must allow for at the ports. The run record of the top gives the measured latency and skew.
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest. The mean clock arrival at the top's registers is therefore 0.32 ns at SS, 0.24 ns at TT and 0.20 ns at FF on ``core_clk`` (0.23, 0.17 and 0.14 ns on ``ring_clk``), with 44 ps of skew, figures that the chip's clock tree must allow for at the ports (``runs/top-signoff.rst``).
 
 Both resets are synchronous and timed as ordinary inputs. A joint power-on reset must hold ``core_rst_n`` and ``ring_rst_n`` low together for at least 12 ns, and a reset of one domain alone must start at least 4 core cycles after the other domain's reset ends (interface specification, section Resets of one domain alone).
 
@@ -79,4 +79,4 @@ VDD feeds the top and tiles 0 to 3, VDD_SW tiles 4 to 7, and VSS is shared. The 
 Known limits of this release
 ----------------------------
 
-The tile is signed off. The top is routed but not signed off, and its open items are listed in the README and in ``signoff/pending``.
+The tile is signed off. The top fails only sign-off's IR check, where VSS misses the top's share of the limit, so it is not signed off. Its open items are listed in the README and in ``signoff/pending``.
