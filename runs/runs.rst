@@ -105,3 +105,14 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 66,079 with tiles
      - ``top-route-2.rst``
+   * - clean sign-off
+     - 655c096
+     - both
+     - GDS, whole sign-off of both levels, own scripts
+     - +12.3
+     - 0
+     - +9.8 (FF)
+     - 418 tracks
+     - 0
+     - 2,260 top cells, 63,773 tiles
+     - ``top-signoff.rst``

@@ -4,18 +4,19 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-The design is **not signed off**. The tile passes every sign-off check. The top's last whole sign-off run passed every check but IR drop, which the widened supply mesh has since brought within its share on a trial layout; the run of the final layout is recorded in `runs/`. What is closed and what is open is listed below.
+The design is **not signed off**. In the last `make signoff` on a clean checkout (`runs/top-signoff.rst`, commit 655c096) the tile gives SIGNOFF PASS, and the top passes 28 checks, setup and hold in every mode and corner, DRC and LVS included, but fails the IR check on VSS (2.07% against the top's 1.8% share) and has no recorded row yet. What is closed and what is open is listed below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Tile figures come from the tile's whole sign-off run. Top figures come from the top's whole sign-off run of `runs/top-route-2.rst` (flow of commit a633ca3) unless marked otherwise.
+Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. All figures come from the whole sign-off runs and own scripts of `runs/top-signoff.rst` (tile at commit 918359c, top at commit 655c096).
 
 | Target (the specification's) | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +14.8 ps, met | met in sign-off; +6.7 ps in the flow's final timing | sign-off runs |
-| Ring clock, setup at SS | 250 MHz, 120 ps uncertainty | met | met | sign-off runs |
-| Hold at SS and FF | 8 ps uncertainty | +9.6 ps (FF), met | met in sign-off; +0.7 ps (FF) in the flow's final timing | sign-off runs |
-| Modes | `func`, `func_swoff`, `shift` | all three met | all three met | sign-off runs |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +14.8 ps, met | +12.3 ps, met | sign-off `slack` |
+| Ring clock, setup at SS | 250 MHz, 120 ps uncertainty | met | met | sign-off `slack` |
+| Hold at SS and FF | 8 ps uncertainty | +9.6 ps (FF), met | +9.8 ps (FF), met | sign-off `slack` |
+| Modes | `func`, `func_swoff`, `shift` | all three met | all three met (setup +12.3, +60.7, +282.8 ps) | sign-off `slack` |
+| Flat timing across the hierarchy | every mode, SS and FF | | met: setup +5.5 ps (func, SS), hold +10.1 ps (FF), collect to tables +174.1 / +77.8 ps | `make top-flat-timing` |
 | Decisions per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
 | Credit updates per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
 | Request latency to the allocator | at most 4 cycles | 3 | 4 | bench `workload` |
@@ -24,14 +25,15 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Tile utilization, routed | 52% | 52.1% | | sign-off figures |
 | Tile layers | M1 to M6 | M2 to M6 used | | sign-off figures |
 | SLVT share of tile cells | at most 28% | 10.6% | | `runs/tile-route.rst` |
-| Notch | 45% of width, 50% of height | | 45.01%, 50.00% (131.1 x 255.4 um of 291.3 x 510.8 um) | top floorplan report |
-| Channels between tiles | at most 12 um | | 11.5 um columns, 11.6 um rows | top floorplan report |
-| Top routing | signal to M7, M8 and M9 power | | met (routing check) | sign-off run |
-| Static IR drop at full load | tile 0.6%, top 1.8% (3% at 1.25x) | 0.34%, met | 1.00% VDD, 1.35% VDD_SW, 1.50% VSS on the trial layout with the widened mesh | `runs/top-route-2.rst` |
-| VDD with VDD_SW off | 3% at 1.25x | | 5.65% of the top alone, before the mesh was widened; open | own script |
-| Cells at synthesis | tile about 26,000, top about 10,000 | 24,865 with `CANDIDATES` = 6 | top's own logic within its size check | sign-off `size` |
-| Power at SS, full-load workload | | 9.26 mW | 79.1 mW with the tiles | sign-off runs |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | not passed: IR drop | `runs/` |
+| Notch | 45% of width, 50% of height | | 45.01%, 50.00% (131.1 x 255.4 um of 291.3 x 510.8 um) | floorplan check |
+| Channels between tiles | at most 12 um | | 11.5 um columns, 11.6 um rows (widest 11.77 um) | floorplan check |
+| Top routing | signal to M7, M8 and M9 power | | M2 to M7 signal, M8 and M9 supply only | sign-off `routing` |
+| Static IR drop at full load | tile 0.6%, top 1.8% | 0.34%, met | VDD 1.00%, VDD_SW 1.35%, VSS **2.07%** | sign-off `ir` |
+| IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 1.67%, VDD_SW 2.11%, VSS 2.92%, met | `make ir-budget` |
+| VDD with VDD_SW off | 3% at 1.25x | | 1.02% of the top (1.69% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
+| Cells at synthesis | tile about 26,000, top about 10,000 | 24,865 with `CANDIDATES` = 6 | 4,252 of the top's own; 203,098 in all levels | sign-off `size`, `levels` |
+| Power at SS, full-load workload | | 9.26 mW | 78.9 mW with the tiles | sign-off `power` |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF FAIL**: `ir` (VSS), `record` open | `runs/top-signoff.rst` |
 
 ## Closed and open
 
@@ -41,16 +43,15 @@ Closed:
 - Full RTL with `CANDIDATES` = 6, chosen from the first synthesis (`runs/tile-sizing.rst`), and both self-checking benches: every run passes, every drawn mutant of both levels is caught, and line and branch coverage is 100% at both levels, which CI checks against the 90% bar.
 - RTL freeze at commit 5f64efd (the top's decision register). Later RTL changes need a reason from a report, a review or a failing test.
 - The tile, from RTL to GDS and hand-off views (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist, SPEF), with SIGNOFF PASS in all three modes.
-- The top, from RTL to GDS with the tile merged: L-shaped die with the notch at 45% and 50%, channels under 12 um, no top cell inside the switched rectangle, a buffer at every switching port, the tiles' clocks balanced against the top's, and an ECO stage on the extracted routed wires. Its whole sign-off run passes equivalence, the RTL comparison, crossings, the grid, clocks, electrical rules, slack in every mode and corner, LVS, routing, power and gate-level simulation.
+- The top, from RTL to GDS with the tile merged: L-shaped die with the notch at 45% and 50%, channels under 12 um, no top cell inside the switched rectangle, a buffer at every switching port, bare wires from the switched tiles to their clamps, the tiles' clocks balanced against the top's, a widened M8 and M9 mesh, and ECO stages on the extracted routed wires. Its whole sign-off run passes 28 checks, among them equivalence, the RTL comparison, crossings, the grid, clocks, electrical rules, slack in every mode and corner, DRC, LVS, routing, power, gate-level simulation, mutants, coverage and levels.
+- The IR targets of the specification: each rail's drop at 1.25 times full load, summed over both levels, and VDD with VDD_SW off, are within 3% (`make ir-budget`). The IR maps for VDD and VDD_SW are in `doc/`.
 - Own checks: the floorplan and scan target check (`scripts/check_floorplan.py`, which also holds every output of tiles 4 to 7 to reach its clamp with no repeater between), the four-state reset check (`make xprop`), the scan shift simulation of every chain (`make scan-sim`), flat timing across the hierarchy (`make top-flat-timing`), IR drop of VDD with VDD_SW off (`make top-ir-switched-off`), the IR budget of both levels at 1.25 times full load (`make ir-budget`) and the IR maps (`make ir-maps`, copies in `doc/ir_*.png`).
 
 Open (listed in `signoff/pending`):
 
-- Top IR drop: the last whole run read 2.55% (VDD), 3.60% (VDD_SW) and 2.47% (VSS) against the 1.8% share. The mesh is now widened, and a trial layout read 1.00%, 1.35% and 1.50%.
-- VDD with VDD_SW off: the project's script read 5.65% for the top alone on the layout before the mesh was widened, against 1.8%, because the always-on cells beside tiles 4 and 5 are far from any VDD bump.
-- Flat timing: `func` at SS misses by 0.2 ps on one port link into tile 7; every other mode and corner meets.
+- Top VSS drop: 2.07% at full load against the top's 1.8% share, at a core clock buffer in the strip east of tile 1. Its cause has not been analyzed. The sum with the tile's drop at 1.25 times full load meets the specification's 3%.
 - The top has no recorded row in `runs/signoff.csv` until its run passes.
-- The locked cell limits are twice the specification's estimates (listed as `locked_cells_limit`).
+- The locked cell limits are twice the specification's estimates (`locked_cells_limit`).
 
 Weaknesses found and left alone:
 
