@@ -175,7 +175,7 @@ model:
 # Each level is rebuilt from the RTL and judged whole. The tile's run must pass before the top's. The power
 # sources that the top's configuration includes are written by the top's floorplan, and the committed copy
 # must equal them. The own scripts that read the top's run (IR with VDD_SW off, the IR budget and maps)
-# follow it.
+# follow it, and run whatever its verdict.
 signoff-tile: tile-handoff tile-equiv-final floorplan | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_tile
 
@@ -186,8 +186,10 @@ top-sources: top-floorplan
 signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
-signoff: signoff-top
-	$(MAKE) top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim
+signoff:
+	status=0; $(MAKE) signoff-top || status=1; \
+	  $(MAKE) -k top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim || status=1; \
+	  exit $$status
 
 # IR BUDGET AND MAPS
 # The drops of both levels add, so the tile's and the top's drop of each rail, and VDD's with VDD_SW off, are
