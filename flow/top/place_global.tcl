@@ -103,6 +103,11 @@ foreach tile $switched {
     if {[$outline yMax] - [$pin yMax] > [$pin yMax] - [$pin yMin]} {
       continue
     }
+    # Clock pins are left to the clock tree, which balances them.
+    set name [$tile getName]/[[$iterm getMTerm] getName]
+    if {[get_property [get_pins $name] is_clock]} {
+      continue
+    }
     set driver "NULL"
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -114,7 +119,7 @@ foreach tile $switched {
     }
     set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / [$block getDbUnitsPerMicron]}]
     set y [expr {double($switched_top + $halo) / [$block getDbUnitsPerMicron]}]
-    set buffer [insert_buffer -buffer_cell $flow(reach_buffer) -load_pins [get_pins [$tile getName]/[[$iterm getMTerm] getName]] \
+    set buffer [insert_buffer -buffer_cell $flow(reach_buffer) -load_pins [get_pins $name] \
       -location [list $x $y] -buffer_name reach -net_name reach_net]
     lappend reached [$block findInst [get_full_name $buffer]]
     $net setDoNotTouch 0
