@@ -119,3 +119,8 @@ VSS drop
 --------
 
 The map of VSS (drawn by ``scripts/ir_map.py --ground`` from the run's voltage file) shows a single hot spot: 13.1 mV at the east edge of tile 2, where the strip's rows begin, against under 3 mV around it. The nearest VSS strap on M7 (x = 121.34 um, 0.544 um wide) lies over the tile's edge and its halo, so it meets no row and has no via stack down to the rails there. The large core clock buffer at that spot draws its current along the M1 and M2 rails to the next strap, about 10 um away. Shifting the M7 straps so that the pair beside each tile edge lands on the strip's rows is the next step; it has not been run through sign-off here.
+
+After this run
+--------------
+
+The buffers that the flow puts above the switched rectangle for the north pins of tiles 5 and 6 also took those tiles' four clock pins in this run. In a trial layout with the M7 straps shifted, the tile clock balance then could not put a delay buffer in front of ``u_tile5/core_clk`` and the clock tree stage stopped. Commit 569ad3d leaves clock pins to the tree. This run's layout, where the balance did not need those pins, is unaffected.
