@@ -118,9 +118,19 @@ Flat timing, with both levels' netlists and each level's SPEF, the tile's once f
 VSS drop
 --------
 
-The map of VSS (drawn by ``scripts/ir_map.py --ground`` from the run's voltage file) shows a single hot spot: 13.1 mV at the east edge of tile 2, where the strip's rows begin, against under 3 mV around it. The nearest VSS strap on M7 (x = 121.34 um, 0.544 um wide) lies over the tile's edge and its halo, so it meets no row and has no via stack down to the rails there. The large core clock buffer at that spot draws its current along the M1 and M2 rails to the next strap, about 10 um away. Shifting the M7 straps so that the pair beside each tile edge lands on the strip's rows is the next step; it has not been run through sign-off here.
+The map of VSS (drawn by ``scripts/ir_map.py --ground`` from the run's voltage file) shows a single hot spot: 13.1 mV at the east edge of tile 2, where the strip's rows begin, against under 3 mV around it. The nearest VSS strap on M7 (x = 121.34 um, 0.544 um wide) lies over the tile's edge and its halo, so it meets no row and has no via stack down to the rails there. The large core clock buffer at that spot draws its current along the M1 and M2 rails to the next strap, about 10 um away. The M7 straps are now shifted so that the pair beside each tile edge lands on the rows (below).
 
 After this run
 --------------
 
 The buffers that the flow puts above the switched rectangle for the north pins of tiles 5 and 6 also took those tiles' four clock pins in this run. In a trial layout with the M7 straps shifted, the tile clock balance then could not put a delay buffer in front of ``u_tile5/core_clk`` and the clock tree stage stopped. Commit 569ad3d leaves clock pins to the tree. This run's layout, where the balance did not need those pins, is unaffected.
+
+The flow now shifts the M7 straps by 1.4 um (``flow(m7_offset)`` 3.4 um), so that the pair beside each tile edge lands on the rows. The layout of that flow, built from a clean clone with the clock-pin fix, gave +29.8 ps setup at SS and +2.5 ps hold at FF in the flow's final timing, and sign-off's power and IR checks alone (``--only power,ir``) read:
+
+::
+
+   drop/VDD pass 1.3824 % (at most 1.8), 8.71 mV at input11183 (11.232, 27.27)
+   drop/VDD_SW pass 1.5013 % (at most 1.8), 9.46 mV at u_tile4 (66.723, 124.041)
+   drop/VSS pass 1.1222 % (at most 1.8), 7.07 mV at u_tile0 (66.723, 464.469)
+
+The whole sign-off run of that layout has not been made; its pending list holds only the top's record.

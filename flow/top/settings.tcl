@@ -43,7 +43,11 @@ set flow(rail_width) 0.018
 set flow(m7_width) 0.544
 set flow(m7_spacing) 0.256
 set flow(m7_pitch) 10.8
-set flow(m7_offset) 2.0
+# The M7 pair beside each tile's edge must land on the rows outside the tile,
+# or the rails there reach a strap only about 10 um away. With an offset of
+# 2.0 um the VSS strap at the east edge of column 0 lay over the tile's halo,
+# and a large clock buffer there dropped VSS by 13.1 mV (2.07%).
+set flow(m7_offset) 3.4
 set flow(m8_width) 2.0
 set flow(m8_spacing) 1.0
 set flow(m8_pitch) 10.0
