@@ -4,7 +4,7 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-The design is **not signed off**. In the last `make signoff` on a clean checkout (`runs/top-signoff.rst`, commit 655c096) the tile gives SIGNOFF PASS, and the top passes 28 checks, setup and hold in every mode and corner, DRC and LVS included, but fails the IR check on VSS (2.07% against the top's 1.8% share) and has no recorded row yet. What is closed and what is open is listed below.
+The design is **not signed off**. In the last `make signoff` on a clean checkout (`runs/top-signoff.rst`, commit 655c096) the tile gives SIGNOFF PASS, and the top passes 28 checks, setup and hold in every mode and corner, DRC and LVS included, but fails the IR check on VSS (2.07% against the top's 1.8% share) and has no recorded row yet. The flow has since moved the M7 straps that caused that drop, and a layout of the current flow meets all three rails in sign-off's power and IR checks (VSS 1.12%), but its whole sign-off run has not been made. What is closed and what is open is listed below.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Notch | 45% of width, 50% of height | | 45.01%, 50.00% (131.1 x 255.4 um of 291.3 x 510.8 um) | floorplan check |
 | Channels between tiles | at most 12 um | | 11.5 um columns, 11.6 um rows (widest 11.77 um) | floorplan check |
 | Top routing | signal to M7, M8 and M9 power | | M2 to M7 signal, M8 and M9 supply only | sign-off `routing` |
-| Static IR drop at full load | tile 0.6%, top 1.8% | 0.34%, met | VDD 1.00%, VDD_SW 1.35%, VSS **2.07%** | sign-off `ir` |
+| Static IR drop at full load | tile 0.6%, top 1.8% | 0.34%, met | VDD 1.00%, VDD_SW 1.35%, VSS **2.07%**; with the M7 straps moved (power and IR checks only): 1.38%, 1.50%, 1.12% | sign-off `ir` |
 | IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 1.67%, VDD_SW 2.11%, VSS 2.92%, met | `make ir-budget` |
 | VDD with VDD_SW off | 3% at 1.25x | | 1.02% of the top (1.69% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
 | Cells at synthesis | tile about 26,000, top about 10,000 | 24,865 with `CANDIDATES` = 6 | 4,252 of the top's own; 203,098 in all levels | sign-off `size`, `levels` |
@@ -49,7 +49,7 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- Top VSS drop: 2.07% at full load against the top's 1.8% share, at a core clock buffer in the strip east of tile 1. Its cause has not been analyzed. The sum with the tile's drop at 1.25 times full load meets the specification's 3%.
+- The whole sign-off run of the current flow. The last whole run failed IR on VSS (2.07% at a clock buffer at tile 2's east edge, where the nearest M7 strap met no row). The M7 straps now land on the rows, and that layout's power and IR checks pass, but its other checks have not been run.
 - The top has no recorded row in `runs/signoff.csv` until its run passes.
 - The locked cell limits are twice the specification's estimates (`locked_cells_limit`).
 
