@@ -79,4 +79,4 @@ VDD feeds the top and tiles 0 to 3, VDD_SW tiles 4 to 7, and VSS is shared. The 
 Known limits of this release
 ----------------------------
 
-The tile is signed off. The top fails only sign-off's IR check, where VSS misses the top's share of the limit, so it is not signed off. Its open items are listed in the README and in ``signoff/pending``.
+The tile is signed off. The top is not: its last whole sign-off run failed only the IR check, where VSS missed the top's share of the limit, and the M7 straps moved since then pass the power and IR checks but have not had a whole run. The open items are listed in the README and in ``signoff/pending``.
