@@ -52,7 +52,8 @@
       "+test=ring_reset",
       "+test=route",
       "+test=registers",
-      "+test=congestion"
+      "+test=congestion",
+      "+test=access_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,7 +61,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=host_errors",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=access_reset",
+      "+test=bypass_stale",
+      "+test=reset_minimum"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,8 +72,8 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
    * - 12
      - A reset of one domain alone powers the group down or corrupts credit state.
      - A
-     - Power control and the sequencer are reset only by the joint reset. Every tile register (limits, enables) is in the core domain and a core reset clears it, so software programs and enables the ports again. Readback shows them disabled.
-     - Top bench ``core_reset`` and ``ring_reset``. Tile bench ``core_reset`` and ``ring_reset``.
+     - Power control and the sequencer are reset only by the joint reset. Every tile register (limits, enables) is in the core domain and a core reset clears it, so software programs and enables the ports again. Readback shows them disabled. A core reset holds the tile's register acknowledge and starts no access, because a reset just after an access landed made the tile carry it out again (a read returned the reset value, a write was redone).
+     - Top bench ``core_reset`` and ``ring_reset``. Tile bench ``core_reset`` and ``ring_reset``. Tile and top bench ``access_reset``, which move the reset's first edge over the core edges after an access.
    * - 13
      - The meaning of ``ack_seq`` was open, and a receiver that reports its last good flit hangs the link.
      - A
@@ -87,8 +87,8 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
    * - 15
      - Losing VDD_SW during a ring access to the group hangs the host port.
      - A
-     - A forced bypass overrides the between-packets rule. The ring master discards any partial packet, answers the outstanding command with exactly one error, and discards the stale packet by its tag.
-     - Top bench ``power_lost`` and ``host_errors``.
+     - A forced bypass overrides the between-packets rule. The ring master discards any partial packet, answers the outstanding command with exactly one error, and discards the stale packet by its tag. A command to tiles 0 to 3 is still served there, so the master holds ``ring_cmd_ready`` at 0 until its response has passed tile 3, since the next command was dropped by the busy node.
+     - Top bench ``power_lost`` and ``host_errors``. Top bench ``bypass_stale``, with the next command at once after the error.
    * - 16
      - Decisions of the far tiles miss setup at SS in the top flow's run through clock tree synthesis: ``u_tile5`` to ``dec_cand[138]`` has a slack of -159.4 ps. The tile's output leaves about 234 ps after the mean clock arrival, and about 300 um of buffered wire from tile 5's north edge to the notch edge takes 409 ps, where the port budget leaves about 250 ps.
      - A
@@ -108,8 +108,8 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
    * - 19
      - The joint reset is seen through synchronizers. A core reset that starts within 2 to 3 core cycles after a ring reset ends still looks joint and resets the power state, and a core reset shorter than a ring period can pass unseen on the ring side.
      - B
-     - The interface specification now requires a joint reset of at least 12 ns and at least 4 core cycles between a reset of one domain and the end of the other's.
-     - Not covered by a bench run. The rule is for the chip's reset controller.
+     - The interface specification now requires a joint reset of at least 12 ns and at least 4 core cycles between a reset of one domain and the end of the other's. The ring master's bypass has no reset and follows the sequencer, because a ring reset 4 ns after a core reset looked joint to it and bypassed the powered group.
+     - Top bench ``reset_minimum``: a joint reset of exactly three ring cycles, and a reset of each domain alone exactly 4 ns after the other's ends, each followed by an access in its first cycle.
    * - 20
      - With a 400 ps input budget, ``core_rst_n`` must reach every core register across the die within the rest of one cycle, which an estimate from the plan's wire delays puts at its limit.
      - B

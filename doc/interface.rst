@@ -459,7 +459,7 @@ Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The fence
 
 Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group.
 
-If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command.
+If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command. After the error response for a command to tiles 0 to 3, ``ring_cmd_ready`` stays 0 until the old response has passed tile 3, so that the next command never meets it in the ring.
 
 The board must keep VDD_SW within its operating range for at least 100 ns after ``pwr_sw_good`` falls without a request. Clamps assert at most 4 core cycles after the fall, and the rest is margin for the synchronizer and the clamp wiring.
 
@@ -468,9 +468,9 @@ While ``scan_mode`` is 1 the sequencer's outputs are forced to clamps and fence 
 Resets of one domain alone
 --------------------------
 
-- ``core_rst_n`` alone: every ``core_clk`` register of every tile takes its reset value. Counters, sequence numbers, limits, enables and sticky flags are cleared, so every port is disabled and must be programmed again. The top's collect register takes 7 for every port. The sequencer, its registers and the switched group's power state are unchanged. A ring access that is waiting on a tile's core side waits until the reset ends and is then carried out, so a write can land after the reset.
-- ``ring_rst_n`` alone: the ring master and every ring node take their reset values, except the ring master's bypass state and its synchronizers from the sequencer, which are reset only by the joint reset so that bypass keeps matching the group's power state. The command in flight gets no response, and the host must send it again. A write that had reached the core side stays done. Tile registers, the sequencer and the switched group are unchanged. The group's ring nodes stay in reset until the group's ring reset release passes its synchronizer again.
-- The joint reset is seen by each domain through a two-stage synchronizer of the other domain's reset. A joint (power-on) reset must therefore hold both ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles (12 ns), or the ring side can miss it. A reset of one domain alone must begin at least 4 ``core_clk`` cycles after a reset of the other domain ends, because until then the sequencer still sees the other reset through its synchronizer and takes the pair for a joint reset.
+- ``core_rst_n`` alone: every ``core_clk`` register of every tile takes its reset value. Counters, sequence numbers, limits, enables and sticky flags are cleared, so every port is disabled and must be programmed again. The top's collect register takes 7 for every port. The sequencer, its registers and the switched group's power state are unchanged. A ring access that is waiting on a tile's core side waits until the reset ends and is then carried out, so a write can land after the reset. An access that was carried out before the reset is not carried out again, and a read returns the value read before the reset.
+- ``ring_rst_n`` alone: the ring master and every ring node take their reset values, except the ring master's bypass state and its synchronizers from the sequencer, which have no reset and follow the sequencer, so that bypass keeps matching the group's power state. The command in flight gets no response, and the host must send it again. A write that had reached the core side stays done. Tile registers, the sequencer and the switched group are unchanged. The group's ring nodes stay in reset until the group's ring reset release passes its synchronizer again.
+- The sequencer sees ``ring_rst_n`` through a two-stage ``core_clk`` synchronizer and takes the two resets low together for the joint reset. A joint (power-on) reset must hold both ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles (12 ns), so that every ring register takes a reset edge and the sequencer sees the pair. A reset of one domain alone must begin at least 4 ``core_clk`` cycles after a reset of the other domain ends, because until then the sequencer still sees the other reset through its synchronizer and takes the pair for a joint reset.
 - While a domain is in reset its ports accept nothing: ``req_ready``, every valid and ``ring_cmd_ready`` are 0, and congestion is 7.
 - The top's decision register is reset by ``core_rst_n`` at the same edges as the tiles. ``dec_valid``, ``dec_port`` and ``dec_cand`` are 0 at every edge at which ``core_rst_n`` is sampled low, and stay 0 until the first decision after the reset.
 - The first request, credit return, launch or ring command in the first cycle after the reset ends is taken normally.

@@ -192,7 +192,7 @@ Exceptions are limited to crossings between ``ring_clk`` and ``core_clk`` and th
    * - Ring master's held access fields, request, bypass state and ``ring_rst_n`` into ``core_clk``
      - top
      - As in the tile. The request, bypass state and reset enter only through synchronizers.
-   * - Sequencer's acknowledge, read data and error, bypass request and force, the group's ring clock enable and ring release, and ``core_rst_n`` into ``ring_clk``
+   * - Sequencer's acknowledge, read data and error, bypass request and force, and the group's ring clock enable and ring release into ``ring_clk``
      - top
      - Held fields, or signals that enter ``ring_clk`` through synchronizers.
    * - Clamp enable into ``ring_clk`` through the clamps of tile 7's ring outputs

@@ -62,9 +62,9 @@ reason = "the board's power-good has no clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_rst_n", "core_rst_n"]
-to = ["u_ring_master.u_core_reset_sync*", "u_power_sequencer.u_ring_reset_sync*"]
-reason = "each domain's reset reaches the other through a synchronizer, for the joint power-on reset"
+from = ["ring_rst_n"]
+to = ["u_power_sequencer.u_ring_reset_sync*"]
+reason = "the ring reset reaches the sequencer through a synchronizer, for the joint power-on reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -10,11 +10,10 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_sw_req]
 set_false_path -hold -to [get_ports pwr_sw_req]
 
 # RESET BOUNDS
-# A reset port's crossing path starts at its input delay, which counts from the mean clock arrival at its own
-# clock's registers and, in shift mode, includes the tester's 3 ns. Each reset crossing is therefore bounded to
-# one core period after that arrival and delay.
+# The ring reset's crossing path starts at its input delay, which counts from the mean clock arrival at the
+# ring_clk registers and, in shift mode, includes the tester's 3 ns. The crossing is therefore bounded to one
+# core period after that arrival and delay.
 set core_period [get_property [get_clocks core_clk] period]
-set core_reset_bound [expr {$core_period + [mean_clock_arrival core_clk] + $reset_delay}]
 set ring_reset_bound [expr {$core_period + [mean_clock_arrival ring_clk] + $reset_delay}]
 
 # RING_CLK TO CORE_CLK
@@ -31,12 +30,10 @@ set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 
 # CORE_CLK TO RING_CLK
 # The sequencer holds the read data and error from its acknowledge until the request falls. Its bypass
-# request and force, the group's ring clock enable and ring release, and the core reset enter ring_clk through
-# synchronizers. The clamp enable also reaches the ring master through the clamps of tile 7's ring outputs.
+# request and force, and the group's ring clock enable and ring release, enter ring_clk through synchronizers.
+# The clamp enable also reaches the ring master through the clamps of tile 7's ring outputs.
 # It switches there while the ring master is bypassed, or on a power loss together with a forced bypass that
 # discards the cut packet. These paths into ring_clk are bounded to one core period, without a hold check.
 set core_to_ring [get_cells {u_power_sequencer.access_ack_q* u_power_sequencer.access_rdata_q* u_power_sequencer.access_error_q* u_power_sequencer.bypass_request_q* u_power_sequencer.clamp_q* u_power_sequencer.clock_enable_q* u_power_sequencer.release_q*}]
 set_max_delay 1000 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
-set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks ring_clk]

@@ -55,25 +55,23 @@ module tile_config
   logic [31:0]                       read_word;
   logic [31:0]                       thresh_word;
 
+  // The ring side resets the request, so the handshake needs no core reset.
   cdc_sync u_sync_request (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_seen)
   );
 
   // HANDSHAKE
-  // A core reset clears the acknowledge, so a request still high afterwards is
-  // served again once the reset ends.
-  assign execute = request_seen && !acknowledge;
+  // A core reset holds an acknowledge that is already high and starts no
+  // access. An access that landed before the reset is then not carried out
+  // again, and its read data stays put while the ring side takes it.
+  assign execute = request_seen && !acknowledge && rst_n;
   assign write_strobe = execute && command_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen && (acknowledge || rst_n);
   end
 
   // ADDRESS DECODE

@@ -142,7 +142,6 @@ module cru_top
   ring_master u_ring_master (
     .clk            (ring_clk),
     .rst_n          (ring_rst_n),
-    .core_rst_n     (core_rst_n),
     .cmd_valid      (ring_cmd_valid),
     .cmd_ready      (ring_cmd_ready),
     .cmd_write      (ring_cmd_write),

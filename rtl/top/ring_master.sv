@@ -4,7 +4,6 @@ module ring_master
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 core_rst_n,        // asynchronous
 
   // HOST PORT
   input  logic                 cmd_valid,
@@ -45,39 +44,28 @@ module ring_master
 );
 
   typedef enum logic [1:0] {
-    IDLE = 2'd0,
-    RING = 2'd1,
-    TOP  = 2'd2
+    IDLE  = 2'd0,
+    RING  = 2'd1,
+    TOP   = 2'd2,
+    DRAIN = 2'd3
   } phase_t;
 
   localparam logic [3:0] TARGET_TOP = 4'd8;
-
-  // JOINT RESET
-  // The bypass follows the group's power state, which a ring reset alone
-  // leaves as it was, so it is reset only with both domain resets low.
-  logic core_rst_n_sync;
-  logic joint_rst_n;
-
-  cdc_sync u_core_reset_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (core_rst_n),
-    .sync_out (core_rst_n_sync)
-  );
-
-  assign joint_rst_n = rst_n | core_rst_n_sync;
 
   // SYNCHRONIZERS
   logic request_bypass;
   logic force_bypass;
   logic access_done;
 
+  // The bypass and its synchronizer have no reset and follow the sequencer,
+  // which the joint reset puts into bypass. A ring reset alone then leaves the
+  // bypass as the group's power state has it, however soon after a core reset
+  // it comes.
   cdc_sync #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b11)
+    .WIDTH (2)
   ) u_bypass_sync (
     .clk      (clk),
-    .rst_n    (joint_rst_n),
+    .rst_n    (1'b1),
     .async_in ({bypass_force, bypass_request}),
     .sync_out ({force_bypass, request_bypass})
   );
@@ -104,6 +92,7 @@ module ring_master
   logic [31:0]            cmd_data_q;
   logic [1:0]             send_count_q;
   logic                   bypass_q;
+  logic                   in_front_q;             // command or response still in tiles 0 to 3
   logic                   access_request_q;
   logic                   rsp_valid_q;
   logic [31:0]            rsp_data_q;
@@ -153,10 +142,24 @@ module ring_master
   end
 
   always_ff @(posedge clk) begin
-    if (!joint_rst_n) begin
-      bypass_q <= 1'b1;
-    end else begin
-      bypass_q <= bypass_next;
+    bypass_q <= bypass_next;
+  end
+
+  // STALE PACKET IN TILES 0 TO 3
+  // A command to tiles 0 to 3 cut short by a forced bypass is still served
+  // there, and the ring has no backpressure. The next command waits until its
+  // response has passed tile 3, or it would meet a busy node.
+  logic response_passed;
+
+  assign response_passed = tile3_valid & tile3_first & (tile3_data[15:14] != KIND_COMMAND);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_front_q <= 1'b0;
+    end else if (accept) begin
+      in_front_q <= ~target_top & ~target_error & ~cmd_target[2];
+    end else if (response_passed) begin
+      in_front_q <= 1'b0;
     end
   end
 
@@ -207,7 +210,14 @@ module ring_master
         end
       end
       RING: begin
-        if (forced_abort | packet_match) begin
+        if (forced_abort & in_front_q & ~response_passed) begin
+          phase_next = DRAIN;
+        end else if (forced_abort | packet_match) begin
+          phase_next = IDLE;
+        end
+      end
+      DRAIN: begin
+        if (response_passed) begin
           phase_next = IDLE;
         end
       end

@@ -892,7 +892,7 @@ module cru_tile_tb;
     $display("RUN %s seed %0d tile %0d core period %0.3f ns ring period %0.3f ns", test_name, seed, tile_id,
              2.0 * core_half_ns, RING_PERIOD_NS);
     if (!(test_name inside {"workload", "loops", "acknak", "core_reset", "ring_reset", "route", "registers",
-                            "congestion"})) begin
+                            "congestion", "access_reset"})) begin
       fail("bench", {"unknown test ", test_name});
       finish_run();
     end
@@ -965,6 +965,14 @@ module cru_tile_tb;
     wait (test_started);
     if (test_name == "congestion") begin
       test_congestion();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "access_reset") begin
+      test_access_reset();
       test_done = 1'b1;
     end
   end
@@ -1436,6 +1444,57 @@ module cru_tile_tb;
     expect_reg(ADDR_QUANT_WEIGHT, 32'd3);
     core_cycles(200);
     link_on = '0;
+    request_on = '0;
+    core_cycles(20);
+  endtask
+
+  // CORE RESET AROUND A RING ACCESS
+  // The first reset edge is swept from the first to the thirteenth core edge
+  // after the node raises its request. From the fifth edge on the access has
+  // landed before the reset, so a read returns the value from before the reset
+  // and a write is not carried out again after it.
+  task automatic test_access_reset();
+    reset_both();
+    request_on = '1;
+    cong_random = 1'b1;
+    for (int length = 0; length < 2; length++) begin
+      for (int offset = 0; offset < 13; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          bit [31:0] original = {16'h0, 4'hA, 4'(offset), 4'(length), 4'(write)};
+          bit [31:0] written = {16'h0, 4'h5, 4'(offset), 4'(length), 4'(write)};
+          bit [31:0] data;
+          bit error;
+          bit done = 1'b0;
+          bit landed = offset >= 4;
+          string label = $sformatf("%s with a %0d-cycle reset from core edge %0d after the request",
+                                   write ? "write" : "read", length ? 40 : 3, offset + 1);
+          write_reg(ADDR_HOP_BIAS, original);
+          fork
+            begin
+              ring_access(1'(write), ADDR_HOP_BIAS, written, data, error);
+              done = 1'b1;
+            end
+          join_none
+          while (!(node.held && node.held_complete)) @(posedge ring_clk);
+          repeat (offset) @(posedge core_clk);
+          core_reset_hold = 1'b1;
+          core_cycles(length ? 40 : 3);
+          core_reset_hold = 1'b0;
+          wait (done);
+          if (error) fail("access_reset", {label, ": error response"});
+          else if (write && data !== written) fail("access_reset", $sformatf("%s: response data %08h", label, data));
+          else if (!write && landed && data !== original)
+            fail("access_reset", $sformatf("%s: read %08h, expected %08h from before the reset", label, data, original));
+          read_reg(ADDR_HOP_BIAS, data);
+          if (write && landed && data !== 32'h0)
+            fail("access_reset", $sformatf("%s: HOP_BIAS %08h after the reset, the write ran again", label, data));
+          else if (write && data !== 32'h0 && data !== written)
+            fail("access_reset", $sformatf("%s: HOP_BIAS %08h after the reset", label, data));
+          else if (!write && data !== 32'h0)
+            fail("access_reset", $sformatf("%s: HOP_BIAS %08h after the reset", label, data));
+        end
+      end
+    end
     request_on = '0;
     core_cycles(20);
   endtask

@@ -848,6 +848,9 @@ module cru_top_tb;
   bit [31:0] top_settle = 1024;
   bit [31:0] top_drain = 64;
 
+  // A tile command cut short by a forced bypass may be answered with an error.
+  bit abort_expect = 0;
+
   // One process drives the host port, so that each access is not expanded at every call.
   bit        host_busy = 0;
   bit        host_checked;
@@ -911,7 +914,7 @@ module cru_top_tb;
       cru_tile_model model = tile_models[host_target];
       if (!host_result_answered) begin
         model.abandon_access();
-      end else if (host_result_error && host_target >= 4 && group_bypass_expect == 2) begin
+      end else if (host_result_error && ((host_target >= 4 && group_bypass_expect == 2) || abort_expect)) begin
         model.finish_access(1);
       end else begin
         string difference = model.close_access(host_result_error, host_result_data);
@@ -1551,6 +1554,191 @@ module cru_top_tb;
     core_cycles(100);
   endtask
 
+  // CORE RESET AROUND A RING ACCESS
+  // The first reset edge is swept over the core edges after the command is
+  // taken. A core reset alone leaves the top registers as they were, so every
+  // access to target 8 completes as if there had been no reset. Tile accesses
+  // are judged by the tile model.
+  task automatic run_access_reset();
+    bit [31:0] data;
+    bit error;
+    bit answered;
+    start();
+    for (int length = 0; length < 2; length++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          bit write = kind[0];
+          int target = kind[1] ? 2 : 8;
+          int address = kind[1] ? 8'h19 : 2;
+          bit [31:0] value = {16'h0, 4'h3, 4'(offset), 4'(length), 4'(kind)};
+          if (!write && target == 8) write_reg(8, 2, value);
+          fork
+            host(write, target, address, value, data, error, answered);
+            begin
+              int taken_before = host_taken;
+              while (host_taken == taken_before) @(posedge ring_clk);
+              repeat (offset) @(posedge core_clk);
+              core_rst_req = 1;
+              core_cycles(length ? 40 : 3);
+              core_rst_req = 0;
+            end
+          join
+          if (!answered) fail($sformatf("no response to target %0d after a core reset from edge %0d", target, offset + 1));
+          else if (error) fail($sformatf("error response from target %0d after a core reset from edge %0d", target, offset + 1));
+          else if (target == 8 && data !== value)
+            fail($sformatf("target 8 %s data %h, expected %h, core reset from edge %0d", write ? "write" : "read", data,
+                           value, offset + 1));
+          if (target == 8) begin
+            if (write) top_settle = value;
+            expect_reg(8, 2, top_settle, "SETTLE after a core reset during its access");
+          end
+        end
+      end
+    end
+    expect_reg(8, 1, 32'hC0, "PWR_STATUS after core resets");
+  endtask
+
+  // STALE RESPONSE AFTER A FORCED BYPASS
+  // The supply falls while a tile command is in the ring, and the next command
+  // follows the error response at once. A command held in tiles 0 to 3 is
+  // still served there after the bypass and its response returns through
+  // tile 3.
+  task automatic run_bypass_stale();
+    bit [31:0] data;
+    bit error;
+    bit answered;
+    int cut_short = 0;
+    start();
+    for (int round = 0; round < 12; round++) begin
+      int target = round < 8 ? 2 : round < 10 ? 3 : 6;
+      int delay = round < 8 ? round : round < 10 ? 3 * (round - 8) + 2 : 3 * (round - 10);
+      power_up(16);
+      expect_fence = 1;
+      group_bypass_expect = 2;
+      abort_expect = 1;
+      fork
+        host(0, target, 8'h19, 0, data, error, answered);
+        begin
+          int taken_before = host_taken;
+          while (host_taken == taken_before) @(negedge ring_clk);
+          repeat (delay) @(negedge ring_clk);
+          #(0.29 * core_period);
+          supply_fault = 1;
+          pwr_sw_good = 0;
+        end
+      join
+      abort_expect = 0;
+      if (!answered) fail($sformatf("no response to tile %0d after the supply loss (delay %0d)", target, delay));
+      else if (error && data !== 0) fail($sformatf("error response with data %h", data));
+      if (answered && error) cut_short++;
+      read_reg(3, 8'h19, data, error);
+      read_reg(target == 3 ? 1 : 2, 8'h1A, data, error);
+      read_reg(1, 8'h19, data, error);
+      core_cycles(100);
+      if (group_state != G_OFF) fail($sformatf("group not off after the supply loss (state %s)", group_state.name()));
+      expect_fence = 0;
+      group_bypass_expect = 1;
+      top_pwr_ctrl = 0;
+      write_reg(8, 1, 32'h20);
+      expect_reg(8, 1, 32'hC0, "PWR_STATUS after clearing lost");
+      supply_fault = 0;
+    end
+    note($sformatf("%0d of 12 commands cut short by the forced bypass", cut_short));
+    if (cut_short < 8) fail("too few commands cut short to judge the next command");
+  endtask
+
+  // RESETS AT THEIR MINIMUMS
+  // A joint reset with both resets low together for exactly three ring cycles,
+  // then a core reset that starts exactly 4 ns after a ring reset ends, and a
+  // ring reset of one cycle that starts exactly 4 ns after a core reset ends.
+  // An access follows each in its first cycle.
+  task automatic run_reset_minimum();
+    bit [31:0] data;
+    bit error;
+    bit answered;
+    int end_edge;
+    start();
+
+    // joint reset with the group waiting for power good
+    write_reg(8, 3, 20);
+    write_reg(1, 8'h19, 32'h0000_4321);
+    supply_fault = 1;
+    write_reg(8, 0, 1);
+    expect_reg(8, 1, 32'hC1, "PWR_STATUS waiting for power good");
+    requests_on = 1;
+    core_cycles(50);
+    @(negedge ring_clk);
+    core_rst_req = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1;
+    core_rst_req = 0;
+    top_pwr_ctrl = 0;
+    top_drain = 64;
+    fork
+      read_reg(8, 0, data, error);
+      begin
+        end_edge = core_edge;
+        while (!core_rst_n) @(negedge core_clk);
+        if (req_ready[GROUP_FIRST-1:0] !== '1) fail("req_ready low in the first cycle after the joint reset");
+      end
+    join
+    if (host_taken_edge != ring_reset_end + 1)
+      fail($sformatf("first command after the joint reset taken at ring edge %0d, expected %0d", host_taken_edge,
+                     ring_reset_end + 1));
+    if (pwr_sw_req !== 1'b0) fail("pwr_sw_req still high after the joint reset");
+    expect_reg(8, 1, 32'hC0, "PWR_STATUS after the joint reset");
+    expect_reg(8, 3, 32'd64, "DRAIN after the joint reset");
+    expect_reg(1, 8'h19, 32'h0, "HOP_BIAS after the joint reset");
+    supply_fault = 0;
+
+    // core reset 4 ns after a ring reset
+    power_up(16);
+    program_tiles(8'h22, 0, 8'h0F);
+    hold_power_request = 1;
+    traffic_on = 1;
+    core_cycles(100);
+    set_ring_reset(1);
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(posedge ring_clk);
+    #(4.0 * core_period - core_period);
+    @(posedge core_clk);
+    core_rst_req = 1;
+    core_cycles(10);
+    core_rst_req = 0;
+    while (!core_rst_n) @(negedge core_clk);
+    if (req_ready !== '1) fail("req_ready low in the first cycle after the core reset");
+    read_reg(5, 8'h19, data, error);
+    expect_reg(8, 1, 32'h17, "PWR_STATUS after a core reset 4 ns after a ring reset");
+    core_cycles(100);
+
+    // ring reset 4 ns after a core reset
+    program_tiles(8'h22, 0, 8'h0F);
+    core_cycles(100);
+    @(negedge core_clk);
+    core_rst_req = 1;
+    core_cycles(10);
+    core_rst_req = 0;
+    do @(posedge core_clk); while (core_rst_n !== 1'b1);
+    #(4.0 * core_period + 0.01);
+    ring_rst_n = 0;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    group_bypass_expect = 0;
+    read_reg(5, 8'h19, data, error);
+    if (host_taken_edge != ring_reset_end + 1)
+      fail($sformatf("first command after the ring reset taken at ring edge %0d, expected %0d", host_taken_edge,
+                     ring_reset_end + 1));
+    expect_reg(8, 1, 32'h17, "PWR_STATUS after a ring reset 4 ns after a core reset");
+    program_tiles(8'h22, 0, 8'h0F);
+    core_cycles(200);
+    quiet_and_compare(8, 47);
+    hold_power_request = 0;
+  endtask
+
   // FIGURES
   task automatic report_figures();
     int best_lag = 0;
@@ -1597,6 +1785,9 @@ module cru_top_tb;
       "ring_reset": run_ring_reset();
       "host_errors": run_host_errors();
       "scan_mode": run_scan_mode();
+      "access_reset": run_access_reset();
+      "bypass_stale": run_bypass_stale();
+      "reset_minimum": run_reset_minimum();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (decisions_checked == 0 && requests_on) fail("no decision was checked");

@@ -55,9 +55,9 @@ Open (listed in `signoff/pending`):
 
 Weaknesses found and left alone:
 
-- A core reset landing within a few cycles after a ring access executes on the core side can rerun the access after the reset, so read data could change while the ring side samples it. Not fixed, not tested.
-- A stale ring response held in tiles 0 to 3 across a forced bypass could collide with the next command's packet, since the ring has no backpressure. Not tested.
-- The joint reset's minimum width (12 ns) and the spacing of single-domain resets (4 core cycles) are stated for the chip's reset controller but not exercised by a bench run (review row 19).
+- A core reset that lands just after a ring access has reached a tile's registers no longer runs the access again, since the tile holds its acknowledge through the reset. The `access_reset` runs of both benches sweep the reset over the core edges after an access. The interface specification does not yet say that such an access is not repeated.
+- A command to tiles 0 to 3 cut short by a forced bypass is still served there, so the ring master keeps `ring_cmd_ready` at 0 until its response has passed tile 3. Without that wait the next command was dropped by the busy node (top bench `bypass_stale`). The interface specification does not yet state the wait.
+- The joint reset's minimum (12 ns) and the 4-cycle spacing of single-domain resets are exercised by the top bench `reset_minimum` (review row 19). A ring reset 4 ns after a core reset looked joint to the ring master until its bypass was made to follow the sequencer alone.
 - The top bench takes about 70 s inside sign-off against the 40 s that sign-off's help asks for, because the simulator compiles the eight tile instances separately.
 - Both latencies sit at their limits since the decision register (request 4 of 4, congestion 6 of 6).
 
