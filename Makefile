@@ -50,7 +50,8 @@ xprop: | $(CHECK_BUILD)
 	@echo "xprop: cru_tile and cru_top passed, the case without a reset failed as it must"
 
 # SCAN SHIFT ON THE FINAL NETLISTS
-# The chains are traced from scan_out back to scan_in, and each must hold every scan flop of its clock domain.
+# The chains are traced from scan_out back to scan_in. Each must stay in one clock domain, and the chains of a
+# domain must together hold every scan flop of it.
 # The lengths and polarities then set the shift simulation, which flushes 0011 and a walking one through
 # every chain with the kit's cell models. The top runs with the tile's final netlist in its instances.
 SCAN_BUILD := $(CHECK_BUILD)/scan
@@ -93,7 +94,8 @@ TILE_MAX_LAYER := $(shell awk '$$1 == "set" && $$2 == "flow(max_layer)" { print 
 
 TILE_TARGETS := --aspect 1.5 --utilization 0.52 --vt-share _SL=0.28 --top-layer M6 \
   --side 'west=req_*,cred_*,tx_*,ack_*,link_*' --side 'north=*' --port-order west \
-  --scan-chains 2 --scan-clock 0=core_clk --scan-clock 1=ring_clk --unscanned '*sync_stage*'
+  --scan-chains 3 --scan-clock 0=core_clk --scan-clock 1=core_clk --scan-clock 2=ring_clk --unscanned '*sync_stage*' \
+  --scan-limit 2000 --scan-group core=0,1
 
 floorplan: tile-place-global | $(CHECK_BUILD)
 	$(FLOORPLAN_CHECK) --def $(TILE_PLACED_DEF) --lef $(ASAP7_TECH_LEF) $(TILE_LAYOUT_LEFS) \
@@ -111,11 +113,16 @@ TOP_TARGETS := --notch 0.45,0.50 --max-channel 12 --switched u_tile4,u_tile5,u_t
   --side 'west+south=req_*,cred_*,tx_*,ack_*,link_*' --side 'notch_west+notch_south=dec_*' \
   --side 'north+notch_west+notch_south=core_clk,ring_clk,core_rst_n,ring_rst_n' --side 'north=ring_*,pwr_*,scan_*' \
   --port-order west+south --ports 64 \
-  --scan-chains 4 --scan-clock 0=core_clk --scan-clock 1=ring_clk --scan-clock 2=core_clk --scan-clock 3=ring_clk \
-  --unscanned '*sync_stage*' --scan-through 'u_iso_scan_*' \
-  --scan-blocks 0=u_tile0,u_tile1,u_tile2,u_tile3 --scan-blocks 1=u_tile0,u_tile1,u_tile2,u_tile3 \
-  --scan-blocks 2=u_tile4,u_tile5,u_tile6,u_tile7 --scan-blocks 3=u_tile4,u_tile5,u_tile6,u_tile7 \
-  --scan-flopless 2 --scan-flopless 3
+  --scan-chains 18 $(foreach chain,0 1 2 3 4 5 6 7 9 10 11 12 13 14 15 16,--scan-clock $(chain)=core_clk) \
+  --scan-clock 8=ring_clk --scan-clock 17=ring_clk --unscanned '*sync_stage*' --scan-through 'u_iso_scan_*' \
+  --scan-blocks 0=u_tile0 --scan-blocks 1=u_tile0 --scan-blocks 2=u_tile1 --scan-blocks 3=u_tile1 \
+  --scan-blocks 4=u_tile2 --scan-blocks 5=u_tile2 --scan-blocks 6=u_tile3 --scan-blocks 7=u_tile3 \
+  --scan-blocks 9=u_tile4 --scan-blocks 10=u_tile4 --scan-blocks 11=u_tile5 --scan-blocks 12=u_tile5 \
+  --scan-blocks 13=u_tile6 --scan-blocks 14=u_tile6 --scan-blocks 15=u_tile7 --scan-blocks 16=u_tile7 \
+  --scan-blocks 8=u_tile0,u_tile1,u_tile2,u_tile3 --scan-blocks 17=u_tile4,u_tile5,u_tile6,u_tile7 \
+  $(foreach chain,9 10 11 12 13 14 15 16 17,--scan-flopless $(chain)) \
+  --scan-limit 2000 --scan-group always_on_core=0-7 --scan-group switched_core=9-16 \
+  --block-def $(TILE_BUILD)/$(TILE_TOP).def
 
 floorplan-top: top-place | $(CHECK_BUILD)
 	$(FLOORPLAN_CHECK) --def $(TOP_BUILD)/5_place_detail.def --lef $(ASAP7_TECH_LEF) $(TOP_LAYOUT_LEFS) \
@@ -123,7 +130,9 @@ floorplan-top: top-place | $(CHECK_BUILD)
 	  | tee $(CHECK_BUILD)/floorplan_cru_top.txt
 
 # The small cases hold two ports. The second has one port-link pin moved to the north edge, which must fail
-# that item alone, and exit code 1 is a failed target where 2 would be a check that could not run.
+# that item alone, and exit code 1 is a failed target where 2 would be a check that could not run. The third
+# has two flops on core chain 0 and one on chain 1, which must fail the chain balance alone, and again the
+# chain limit when that limit is set to one flop.
 FLOORPLAN_CASE_LEFS := $(ASAP7_TECH_LEF) $(call asap7_cell_lefs,R)
 
 floorplan-cases: | $(CHECK_BUILD)
@@ -134,11 +143,21 @@ floorplan-cases: | $(CHECK_BUILD)
 	  test $$status -eq 1
 	grep -qx 'FAIL pin_sides: req_valid\[1\] on the north edge, not west' $(CHECK_BUILD)/floorplan_tile_pin_north.txt
 	test $$(grep -c '^FAIL' $(CHECK_BUILD)/floorplan_tile_pin_north.txt) -eq 1
-	@echo "floorplan_cases: 2 passed, 0 failed"
+	status=0; $(FLOORPLAN_CHECK) --def tests/cases/floorplan_tile_chain_uneven.def --lef $(FLOORPLAN_CASE_LEFS) \
+	  $(TILE_TARGETS) --ports 2 > $(CHECK_BUILD)/floorplan_tile_chain_uneven.txt || status=$$?; \
+	  test $$status -eq 1
+	grep -qx 'FAIL scan/group_core: chains 0,1 hold 1 to 2 flops, over 10% apart' $(CHECK_BUILD)/floorplan_tile_chain_uneven.txt
+	test $$(grep -c '^FAIL' $(CHECK_BUILD)/floorplan_tile_chain_uneven.txt) -eq 1
+	status=0; $(FLOORPLAN_CHECK) --def tests/cases/floorplan_tile_chain_uneven.def --lef $(FLOORPLAN_CASE_LEFS) \
+	  $(TILE_TARGETS) --ports 2 --scan-limit 1 > $(CHECK_BUILD)/floorplan_tile_chain_long.txt || status=$$?; \
+	  test $$status -eq 1
+	grep -qx 'FAIL scan/length: chain 0 holds 2 flops, chain 2 holds 2 flops' $(CHECK_BUILD)/floorplan_tile_chain_long.txt
+	@echo "floorplan_cases: 4 passed, 0 failed"
 
 # IR SCRIPT CASES
-# A voltage file cut short in its last line must stop the map with exit code 1 and draw nothing, and a
-# switched-off report without its verdict line must leave the budget undecided with exit code 2.
+# A voltage file cut short in its last line, or a load factor of zero, must stop the map with exit code 1 and
+# draw nothing, and a switched-off report without its verdict line must leave the budget undecided with exit
+# code 2. The whole file's worst drop of 1.5 mV must be drawn as 1.88 mV at 1.25 times full load.
 IR_CASE := $(CHECK_BUILD)/ir_cases
 IR_CASE_HEADER := Instance,Terminal,Layer,X location,Y location,Voltage
 IR_CASE_DROP = {"name": "drop/$(1)", "status": "pass", "text": "$(2) % (at most $(3)), 1.00 mV at u_a (1.0, 1.0)"}

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone. Row 22 comes from a review of test time after the RTL freeze, and its fix is a later RTL change.
 
 Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
 
@@ -120,5 +120,10 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - B
      - The integration notes give the insertion delay, and the run records give the measured latency.
      - ``doc/integration.rst``, section Clocks and resets.
+   * - 22
+     - With one chain per group the always-on core chain held 4 x 2,993 tile flops and 931 top flops, 12,903 in all, so one load took 129 us at 100 MHz. The specification now asks for no chain over 2,000 flops and for the chains of a group within 10% of each other.
+     - A
+     - The tile has two core chains, cut by location into halves of 1,496 and 1,497 flops, and one ring chain. The top has 18 chains: each core chain of a tile is its own, the top's core flops are shared out over the eight always-on core chains, and the ring chains are joined within tiles 0 to 3 and within tiles 4 to 7. The longest chain holds 1,614 flops.
+     - Floorplan check items ``scan/length`` and ``scan/group_*`` on both levels, with the case of uneven chains that must fail, and the scan shift simulation of every chain.
 
 The first review also recomputed, and found to close, the request pipeline timing, the port and decision widths, the west and north pin counts, the die and notch proportions, the M7 capacity over column 0, the buffered wire delay against the 400, 450 and 500 ps budgets, and the east margin's track count (about 53%). With six candidates the east margin carries 1,488 port links instead of 1,200, which filled 70% of its tracks and left routing errors at the south pin block in a trial route, so it was widened from 35 um to 49 um.

@@ -62,7 +62,7 @@ An at-speed pattern that captures the end of an unconstrained or relaxed path ca
 Scan
 ----
 
-The top has four chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``: 0 always-on ``core_clk`` (tiles 0 to 3, then the top's flops), 1 always-on ``ring_clk``, 2 switched ``core_clk`` (tiles 4 to 7), 3 switched ``ring_clk``. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. ``make scan-sim`` traces every chain in the final netlists and shifts through it.
+The top has 18 chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``: 0 to 7 always-on ``core_clk`` (one core chain of tiles 0 to 3 each, then a share of the top's flops), 8 always-on ``ring_clk``, 9 to 16 switched ``core_clk`` (one core chain of tiles 4 to 7 each) and 17 switched ``ring_clk``. The longest holds 1,614 flops. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. ``make scan-sim`` traces every chain in the final netlists and shifts through it.
 
 Clocks and resets
 -----------------

@@ -490,11 +490,20 @@ Scan
    * - ``scan_mode``
      - top
      - Static test mode. Forces the sequencer's outputs as above.
-   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
      - tile
-     - Chain 0 on ``core_clk``, chain 1 on ``ring_clk``.
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - Chains 0 (west half) and 1 (east half) on ``core_clk``, chain 2 on ``ring_clk``.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - top
-     - Chain 0 always-on ``core_clk`` (top, then tiles 0 to 3), 1 always-on ``ring_clk``, 2 switched ``core_clk`` (tiles 4 to 7), 3 switched ``ring_clk``.
+     - Always-on ``core_clk``. Chain 2t + c is core chain c of tile t (t = 0 to 3), followed by a share of the top's core flops.
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - top
+     - Always-on ``ring_clk``: ring chains of tiles 0 to 3, then the top's ring flops.
+   * - ``scan_in[16:9]``, ``scan_out[16:9]``
+     - top
+     - Switched ``core_clk``. Chain 2t + c + 1 is core chain c of tile t (t = 4 to 7), through its clamp.
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - top
+     - Switched ``ring_clk``: ring chains of tiles 4 to 7, each through its tile's clamp.
 
 In the RTL the tile's ``scan_out`` is 0 and the chains are stitched in the layout. Synchronizer stages are not scanned.

@@ -265,13 +265,13 @@ Port-link pins are on the west edge in port order. Decisions, congestion, broadc
      - 2,121
      - 35%
    * - North
-     - 344
+     - 346
      - 2,309
      - 15%
      - 2,479
      - 14%
 
-The north edge carries 80 decision pins, 24 ``cong_out``, 192 ``cong_in``, 36 ring, 5 scan, 4 clock and reset, and 3 ``tile_id``. Inside, data flows from the west band (credit, retry, quantizer and request registers) through the selectors and the table to the decision registers along the north edge.
+The north edge carries 80 decision pins, 24 ``cong_out``, 192 ``cong_in``, 36 ring, 7 scan, 4 clock and reset, and 3 ``tile_id``. Inside, data flows from the west band (credit, retry, quantizer and request registers) through the selectors and the table to the decision registers along the north edge.
 
 Die and tile slots
 ~~~~~~~~~~~~~~~~~~
@@ -388,7 +388,11 @@ The tile's grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6. 
 Test
 ----
 
-Scan flops replace every flop except the synchronizer stages. A chain stays in one power domain and on one clock, so the top has four chain groups, each with its own ``scan_in`` and ``scan_out``.
+Scan flops replace every flop except the synchronizer stages. A chain stays in one power domain and on one clock, so the chains fall into four groups: always-on core, always-on ring, switched core and switched ring. The time to load a chain is set by the longest one, so no chain may hold more than 2,000 flops, and the longest chain of a group may be at most 10% longer than the shortest of the same group. Every chain has its own ``scan_in`` and ``scan_out`` at the top. The top joins tile chains only among tiles 0 to 3, together with its own flops, or among tiles 4 to 7.
+
+A tile has three chains, stitched in the layout by location. Its 2,993 ``core_clk`` flops are cut at the median x into a west half (chain 0) and an east half (chain 1), whose lengths differ by at most one, and chain 2 holds the 66 ``ring_clk`` flops. Each half is ordered in a snake over bands of its area.
+
+The top has 18 chains. Each core chain of a tile is a top chain of its own. The top's 931 ``core_clk`` flops are shared out evenly over the ends of the eight core chains of tiles 0 to 3, nearest tile pin first, and its 139 ``ring_clk`` flops follow tile 3's ring chain. The ring chains of tiles 4 to 7 are joined through their clamps. The lengths below are those of the stitch in the layout.
 
 .. list-table::
    :header-rows: 1
@@ -397,24 +401,29 @@ Scan flops replace every flop except the synchronizer stages. A chain stays in o
      - Domain
      - Clock
      - Contents
-   * - 0
+     - Length
+   * - 0 to 7
      - ``PD_AON``
      - ``core_clk``
-     - Top, then tiles 0 to 3
-   * - 1
+     - Chain 2t + c is core chain c of tile t (t = 0 to 3), then 116 or 117 top flops
+     - 1,612 to 1,614
+   * - 8
      - ``PD_AON``
      - ``ring_clk``
-     - Top, then tiles 0 to 3
-   * - 2
+     - Ring chains of tiles 0 to 3, then the top's ring flops
+     - 403
+   * - 9 to 16
      - ``PD_SW``
      - ``core_clk``
-     - Tiles 4 to 7
-   * - 3
+     - Chain 2t + c + 1 is core chain c of tile t (t = 4 to 7), through its clamp
+     - 1,496 or 1,497
+   * - 17
      - ``PD_SW``
      - ``ring_clk``
-     - Tiles 4 to 7
+     - Ring chains of tiles 4 to 7, each through its clamp
+     - 264
 
-A tile has two chains (0 on ``core_clk``, 1 on ``ring_clk``), stitched in the layout. Shift runs both clocks at 100 MHz. The static ``scan_mode`` input forces the sequencer's outputs to clamps and fence released, clocks enabled, resets released and the supply request held, so shifting never toggles the group's power controls. The group's clock gates take ``scan_en`` as test enable.
+The longest chain holds 1,614 flops, so a load takes 16.1 us at 100 MHz. Shift runs both clocks at 100 MHz. The static ``scan_mode`` input forces the sequencer's outputs to clamps and fence released, clocks enabled, resets released and the supply request held, so shifting never toggles the group's power controls. The group's clock gates take ``scan_en`` as test enable.
 
 The capture registers of every timing exception above are listed in the integration notes for masking in at-speed pattern generation. A pattern that captures the response of an unconstrained path fails at a voltage set by a path that timing never closed, and sets a false Vmin. *Debugging and Preventing Abnormally High Vmin during Logic Scan Test Bring-up* (master's thesis, National Taiwan University, 2025) traces the outlier patterns of a high Vmin to exactly that (section 3.6, Debugging Attempt No.5: Unconstrained Paths), and prevents it by masking those capture flip-flops before patterns reach the tester (section 4.1, Pre-silicon Method). Its section 6.2 (Capturing Responses of Unconstrained Paths) notes that masks can be lost on the way to the pattern tool, so the list is kept with the constraints that it comes from.
 

@@ -58,6 +58,13 @@ def arguments():
                         help="blocks that a chain passes, in order")
     parser.add_argument("--scan-flopless", action="append", default=[], metavar="CHAIN",
                         help="chain that holds no flop of this level")
+    parser.add_argument("--scan-limit", type=int, help="most flops on any chain, the blocks' flops included")
+    parser.add_argument("--scan-group", action="append", default=[], metavar="NAME=CHAINS",
+                        help="comma-separated chains, or FIRST-LAST ranges, whose lengths must stay within "
+                             "--scan-spread of the shortest")
+    parser.add_argument("--scan-spread", type=float, default=0.10)
+    parser.add_argument("--block-def", metavar="DEF",
+                        help="placed DEF of the block that the chains pass, traced for the flops each block chain adds")
     return parser.parse_args()
 
 
@@ -519,54 +526,122 @@ def clock_source(inst):
     return None
 
 
+def follow_chain(block, chain, through):
+    """Elements of chain k from scan_in[k] to scan_out[k], in order, as ("flop", inst) and ("block", iterm),
+    and the fault that ended the trace early, if any."""
+    head = block.findBTerm(f"scan_in[{chain}]")
+    tail = f"scan_out[{chain}]"
+    if head is None or block.findBTerm(tail) is None:
+        return [], f"scan_in[{chain}] or {tail} is missing"
+    elements, seen = [], set()
+    loads = scan_loads(head.getNet(), through)
+    while True:
+        if len(loads) != 1:
+            return elements, f"{len(loads)} scan inputs follow step {len(elements)} of the chain"
+        kind, element = loads[0]
+        if kind == "port":
+            return elements, None if element == tail else f"the chain ends at {element}"
+        inst = element.getInst() if kind == "block" else element
+        key = (inst.getName(), element.getMTerm().getName() if kind == "block" else "")
+        if key in seen:
+            return elements, f"the chain returns to {inst.getName()}"
+        seen.add(key)
+        elements.append((kind, element))
+        if kind == "block":
+            exit_pin = inst.findITerm(element.getMTerm().getName().replace("scan_in", "scan_out"))
+            loads = scan_loads(exit_pin.getNet() if exit_pin is not None else None, through)
+        else:
+            loads = scan_loads(output_net(element), through)
+
+
 def check_scan(block, chains, clocks, unscanned, through, blocks, flopless, report):
+    """Checks every chain and returns its length in this level's flops and the block chains that it passes."""
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst.getMaster())
              and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in unscanned)]
     report.item("scan/replaced", plain, f"every flop of {len(flops)} but the synchronizer stages is a scan flop")
     stitched = {}
+    traced = {}
     for chain in range(chains):
-        faults, length, passed = [], 0, []
-        head = block.findBTerm(f"scan_in[{chain}]")
-        tail = f"scan_out[{chain}]"
-        if head is None or block.findBTerm(tail) is None:
-            report.item(f"scan/chain{chain}", [f"scan_in[{chain}] or {tail} is missing"], "")
-            continue
-        loads = scan_loads(head.getNet(), through)
-        while True:
-            if len(loads) != 1:
-                faults.append(f"{len(loads)} scan inputs follow step {length + len(passed)} of the chain")
-                break
-            kind, element = loads[0]
-            if kind == "port":
-                if element != tail:
-                    faults.append(f"the chain ends at {element}")
-                break
+        elements, fault = follow_chain(block, chain, through)
+        faults = [fault] if fault else []
+        length, passed, block_chains = 0, [], []
+        for kind, element in elements:
             if kind == "block":
-                inst = element.getInst()
-                passed.append(inst.getName())
-                exit_pin = inst.findITerm(element.getMTerm().getName().replace("scan_in", "scan_out"))
-                loads = scan_loads(exit_pin.getNet() if exit_pin is not None else None, through)
+                passed.append(element.getInst().getName())
+                block_chains.append(int(re.fullmatch(r"scan_in\[(\d+)\]", element.getMTerm().getName()).group(1)))
                 continue
             if element.getName() in stitched:
                 faults.append(f"{element.getName()} is already on chain {stitched[element.getName()]}")
-                break
+                continue
             stitched[element.getName()] = chain
             length += 1
             wanted = clocks.get(str(chain))
             source = clock_source(element)
             if wanted is not None and source != wanted:
                 faults.append(f"{element.getName()} is clocked by {source}, not {wanted}")
-            loads = scan_loads(output_net(element), through)
         if str(chain) in blocks and passed != blocks[str(chain)].split(","):
             faults.append(f"the chain passes {', '.join(passed) or 'no block'}, not {blocks[str(chain)]}")
         if str(chain) in flopless and length:
             faults.append(f"the chain holds {length} flops of this level")
         if not length and not passed:
             faults.append("the chain holds no flop")
-        report.item(f"scan/chain{chain}", faults, f"{length} flops and {len(passed)} blocks from scan_in[{chain}] to {tail}")
+        report.item(f"scan/chain{chain}", faults, f"{length} flops and {len(passed)} blocks from scan_in[{chain}] to scan_out[{chain}]")
+        traced[chain] = (length, block_chains)
     loose = [inst.getName() for inst in flops if is_scan_flop(inst.getMaster()) and inst.getName() not in stitched]
     report.item("scan/stitched", loose, f"{len(stitched)} scan flops on {chains} chains")
+    return traced
+
+
+def block_chain_lengths(block, through):
+    """Flops on each chain of a block's own placed DEF, by chain index."""
+    lengths = {}
+    chain = 0
+    while block.findBTerm(f"scan_in[{chain}]") is not None:
+        elements, fault = follow_chain(block, chain, through)
+        if fault or any(kind != "flop" for kind, _ in elements):
+            raise CannotRun(f"chain {chain} of the block DEF does not trace: {fault or 'it passes a block'}")
+        lengths[chain] = len(elements)
+        chain += 1
+    if not lengths:
+        raise CannotRun("the block DEF has no scan_in[0]")
+    return lengths
+
+
+def chain_list(text):
+    chains = []
+    for part in text.split(","):
+        first, dash, last = part.partition("-")
+        if not first.isdigit() or (dash and not last.isdigit()):
+            raise CannotRun(f"--scan-group chains {text!r} are not numbers or FIRST-LAST ranges")
+        chains += list(range(int(first), int(last) + 1)) if dash else [int(first)]
+    return chains
+
+
+def check_lengths(traced, block_lengths, limit, groups, spread, report):
+    lengths = {}
+    for chain, (length, block_chains) in traced.items():
+        for index in block_chains:
+            if block_lengths is None:
+                raise CannotRun(f"chain {chain} passes a block, so its length needs --block-def")
+            if index not in block_lengths:
+                raise CannotRun(f"chain {chain} passes block chain {index}, which the block DEF lacks")
+            length += block_lengths[index]
+        lengths[chain] = length
+    if limit is not None:
+        long = [f"chain {chain} holds {length} flops" for chain, length in lengths.items() if length > limit]
+        report.item("scan/length", long, f"longest chain {max(lengths.values())} flops (at most {limit})")
+    for name, members in groups.items():
+        chains = chain_list(members)
+        missing = [chain for chain in chains if chain not in lengths]
+        if missing:
+            raise CannotRun(f"group {name} names chain {missing[0]}, which was not traced")
+        group = [lengths[chain] for chain in chains]
+        shortest, longest = min(group), max(group)
+        faults = [] if longest <= shortest * (1 + spread) else \
+            [f"chains {members} hold {shortest} to {longest} flops, over {100 * spread:.0f}% apart"]
+        report.item(f"scan/group_{name}", faults, f"chains {members} hold {shortest} to {longest} flops "
+                    f"(within {100 * spread:.0f}%)")
 
 
 def main():
@@ -607,8 +682,15 @@ def main():
         if options.scan_chains is not None:
             # Synthesis renames the clamps' gates, so the clamps of --clamped blocks pass by name too.
             through = options.scan_through + sorted(clamps_of(block, options.clamped))
-            check_scan(block, options.scan_chains, pairs(options.scan_clock, "--scan-clock"), options.unscanned,
-                       through, pairs(options.scan_blocks, "--scan-blocks"), options.scan_flopless, report)
+            traced = check_scan(block, options.scan_chains, pairs(options.scan_clock, "--scan-clock"),
+                                options.unscanned, through, pairs(options.scan_blocks, "--scan-blocks"),
+                                options.scan_flopless, report)
+            if options.scan_limit is not None or options.scan_group:
+                block_lengths = None
+                if options.block_def:
+                    block_lengths = block_chain_lengths(load(options.lef, options.block_def)[1], [])
+                check_lengths(traced, block_lengths, options.scan_limit, pairs(options.scan_group, "--scan-group"),
+                              options.scan_spread, report)
     except Exception as reason:
         # Anything that stops a check fails the run, with its own exit code.
         print(f"ERROR {type(reason).__name__ if not isinstance(reason, CannotRun) else 'cannot run'}: {reason}")

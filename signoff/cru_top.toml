@@ -52,7 +52,7 @@ load_ff = 4
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops join chains 0 and 1 after the first global placement"
+reason = "the top's own flops join chains 0 to 8 after the first global placement"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]

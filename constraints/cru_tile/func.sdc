@@ -60,11 +60,11 @@ set_output_delay {*}$core -min 0 [get_ports cong_out*]
 set_input_delay {*}$core -max 500 [get_ports cong_in*]
 set_input_delay {*}$core -min 0 [get_ports cong_in*]
 
-# CORE_CLK: SCAN CHAIN 0
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0]}]
-set_output_delay {*}$core -max 800 [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+# CORE_CLK: SCAN CHAINS 0 AND 1
+set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[0] scan_in[1]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1]}]
+set_output_delay {*}$core -max 800 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # RING_CLK: RESET AND TILE NUMBER
 set_input_delay {*}$ring -max 1700 [get_ports {ring_rst_n tile_id*}]
@@ -76,11 +76,11 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 1700 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# RING_CLK: SCAN CHAIN 1
-set_input_delay {*}$ring -max 1700 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 1700 [get_ports {scan_out[1]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
+# RING_CLK: SCAN CHAIN 2
+set_input_delay {*}$ring -max 1700 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$ring -max 1700 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
 
 # CLOCK DOMAIN CROSSINGS
 source [file join [file dirname [info script]] crossings.sdc]

@@ -25,20 +25,20 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK
-set core_inputs [get_ports {core_rst_n req_valid* req_cand_* cred_* tx_* ack_* cong_in* scan_en scan_in[0]}]
+set core_inputs [get_ports {core_rst_n req_valid* req_cand_* cred_* tx_* ack_* cong_in* scan_en scan_in[0] scan_in[1]}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
-set core_outputs [get_ports {req_ready* dec_* link_* cong_out* scan_out[0]}]
+set core_outputs [get_ports {req_ready* dec_* link_* cong_out* scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # RING_CLK
-set ring_inputs [get_ports {ring_rst_n tile_id* ring_in_* scan_in[1]}]
+set ring_inputs [get_ports {ring_rst_n tile_id* ring_in_* scan_in[2]}]
 set_input_delay {*}$ring -max 3000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 
-set ring_outputs [get_ports {ring_out_* scan_out[1]}]
+set ring_outputs [get_ports {ring_out_* scan_out[2]}]
 set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 

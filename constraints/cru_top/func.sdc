@@ -46,14 +46,20 @@ set link_outputs [get_ports {link_vc_avail* link_tx_allow* link_replay_valid* li
 set_output_delay {*}$core -max 500 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# CORE_CLK: SCAN CONTROL AND CHAINS 0 AND 2
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[2]}]
+# CORE_CLK: SCAN CONTROL AND CHAINS 0 TO 7 AND 9 TO 16
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 400 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
+set switched_scan_inputs [get_ports {scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
+set_input_delay {*}$core -max 400 $switched_scan_inputs
+set_input_delay {*}$core -min 0 $switched_scan_inputs
 
-set core_scan_outputs [get_ports {scan_out[0] scan_out[2]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+set switched_scan_outputs [get_ports {scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
+set_output_delay {*}$core -max 500 $switched_scan_outputs
+set_output_delay {*}$core -min 0 $switched_scan_outputs
 
 # RING_CLK: RESET
 set_input_delay {*}$ring -max $reset_delay [get_ports ring_rst_n]
@@ -68,11 +74,11 @@ set host_outputs [get_ports {ring_cmd_ready ring_rsp_valid ring_rsp_data* ring_r
 set_output_delay {*}$ring -max 1600 $host_outputs
 set_output_delay {*}$ring -min 0 $host_outputs
 
-# RING_CLK: SCAN CHAINS 1 AND 3
-set_input_delay {*}$ring -max 400 [get_ports {scan_in[1] scan_in[3]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[1] scan_in[3]}]
-set_output_delay {*}$ring -max 500 [get_ports {scan_out[1] scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[1] scan_out[3]}]
+# RING_CLK: SCAN CHAINS 8 AND 17
+set_input_delay {*}$ring -max 400 [get_ports {scan_in[8] scan_in[17]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8] scan_in[17]}]
+set_output_delay {*}$ring -max 500 [get_ports {scan_out[8] scan_out[17]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8] scan_out[17]}]
 
 # CLOCK DOMAIN CROSSINGS AND SWITCHED SUPPLY
 source [file join [file dirname [info script]] crossings.sdc]

@@ -76,8 +76,29 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Orders each chain in a snake over bands of the placement. The band height
-# that balances the wire along and across the bands is sqrt(3 * area / flops).
+# Orders a clock's flops in a snake over bands of the placement. The band
+# height that balances the wire along and across the bands is
+# sqrt(3 * area / flops).
+proc scan_snake {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $flops])))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {($y - $bottom) / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# A clock with several chains has its flops cut into strips of equal count
+# across the longer side of their area, one strip per chain in the order
+# given, and each strip is snaked on its own.
 proc scan_stitch {chains} {
   set block [ord::get_db_block]
   set by_clock [dict create]
@@ -91,33 +112,39 @@ proc scan_stitch {chains} {
     dict lappend by_clock $clock [list $inst $x $y]
   }
 
+  set counts [dict create]
   foreach chain $chains {
-    lassign $chain clock scan_in scan_out
+    dict incr counts [lindex $chain 0]
+  }
+  set strips [dict create]
+  dict for {clock pieces} $counts {
     if {![dict exists $by_clock $clock]} {
       error "scan: no scan flop on $clock"
     }
     set flops [dict get $by_clock $clock]
     dict unset by_clock $clock
-
     set xs [lmap flop $flops {lindex $flop 1}]
     set ys [lmap flop $flops {lindex $flop 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
-    set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $flops])))}]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set keyed {}
-    foreach flop $flops {
-      lassign $flop inst x y
-      set row [expr {($y - $bottom) / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set flops [lsort -integer -index [expr {$wide ? 1 : 2}] $flops]
+    set count [llength $flops]
+    set first 0
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set last [expr {($piece + 1) * $count / $pieces}]
+      dict lappend strips $clock [lrange $flops $first [expr {$last - 1}]]
+      set first $last
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  }
+
+  foreach chain $chains {
+    lassign $chain clock scan_in scan_out
+    set ordered [scan_snake [lindex [dict get $strips $clock] 0]]
+    dict set strips $clock [lrange [dict get $strips $clock] 1 end]
 
     # The scan twins have only QN, so the chain inverts at every flop.
     set previous [[$block findBTerm $scan_in] getNet]
-    foreach entry $ordered {
-      set inst [lindex $entry 2]
+    foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [output_net $block $inst QN]
     }

@@ -25,9 +25,11 @@ set flow(scan_flop) {^DFFHQN(x[0-9])_}
 set flow(scan_twin) {SDFH\1_}
 set flow(scan_exclude) {(^|\.)u_sync}
 set flow(scan_enable) scan_en
+# The core flops are cut into a west and an east half, chains 0 and 1.
 set flow(scan_chains) {
   {core_clk scan_in[0] scan_out[0]}
-  {ring_clk scan_in[1] scan_out[1]}
+  {core_clk scan_in[1] scan_out[1]}
+  {ring_clk scan_in[2] scan_out[2]}
 }
 
 # PLACEMENT
@@ -83,6 +85,7 @@ set flow(output_groups) {
   link core_clk link_*
   congestion core_clk cong_out*
   ring ring_clk ring_out_*
-  scan core_clk scan_out*
+  scan core_clk {scan_out[0] scan_out[1]}
+  ring_scan ring_clk scan_out[2]
 }
 set flow(input_ports) {core_rst_n core_clk ring_rst_n ring_clk}

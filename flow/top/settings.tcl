@@ -82,15 +82,23 @@ set flow(test_wire_length) 120
 set flow(setup_margin) 10
 
 # SCAN
-# The top's flops end chains 0 and 1, behind tiles 0 to 3, so that tile 0's
-# scan input stays the port's, as in the RTL.
+# The top's core flops are shared out over the ends of the eight core chains
+# of tiles 0 to 3, and its ring flops end the ring chain behind tile 3, so
+# that every tile's scan inputs stay as the RTL wired them.
 set flow(scan_flop) {^DFFHQN(x[0-9])_}
 set flow(scan_twin) {SDFH\1_}
 set flow(scan_exclude) {sync_stage}
 set flow(scan_enable) scan_en
 set flow(scan_chains) {
-  {core_clk u_tile3 scan_out[0] scan_out[0]}
-  {ring_clk u_tile3 scan_out[1] scan_out[1]}
+  {core_clk {
+    {u_tile0 scan_out[0] scan_out[0]} {u_tile0 scan_out[1] scan_out[1]}
+    {u_tile1 scan_out[0] scan_out[2]} {u_tile1 scan_out[1] scan_out[3]}
+    {u_tile2 scan_out[0] scan_out[4]} {u_tile2 scan_out[1] scan_out[5]}
+    {u_tile3 scan_out[0] scan_out[6]} {u_tile3 scan_out[1] scan_out[7]}
+  }}
+  {ring_clk {
+    {u_tile3 scan_out[2] scan_out[8]}
+  }}
 }
 
 # CLOCK TREE

@@ -19,7 +19,8 @@ package cru_pkg;
   localparam logic [CAND_BITS-1:0] NO_ROUTE = 3'd7;
 
   localparam int RING_BITS = 16;
-  localparam int SCAN_CHAINS = 2;       // per tile: core, ring
+  localparam int SCAN_CHAINS = 3;       // per tile: two core, one ring
+  localparam int TOP_SCAN_CHAINS = 18;  // always-on 0 to 8, switched 9 to 17
 
   // RING PACKET HEADER
   localparam logic [1:0] KIND_COMMAND = 2'b00;

@@ -44,7 +44,7 @@ module cru_tile
   output logic                                   ring_out_first,
   output logic [RING_BITS-1:0]                   ring_out_data,
 
-  // SCAN (chain 0 core_clk, chain 1 ring_clk)
+  // SCAN (chains 0 and 1 core_clk, chain 2 ring_clk)
   input  logic                                   scan_en,
   input  logic [SCAN_CHAINS-1:0]                 scan_in,
   output logic [SCAN_CHAINS-1:0]                 scan_out

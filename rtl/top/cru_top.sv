@@ -46,11 +46,11 @@ module cru_top
   output logic                                   pwr_sw_req,
   input  logic                                   pwr_sw_good,   // asynchronous
 
-  // SCAN (0 always-on core, 1 always-on ring, 2 switched core, 3 switched ring)
+  // SCAN (0 to 7 always-on core, 8 always-on ring, 9 to 16 switched core, 17 switched ring)
   input  logic                                   scan_en,
   input  logic                                   scan_mode,
-  input  logic [3:0]                             scan_in,
-  output logic [3:0]                             scan_out
+  input  logic [TOP_SCAN_CHAINS-1:0]             scan_in,
+  output logic [TOP_SCAN_CHAINS-1:0]             scan_out
 );
 
   // TILE BUSES
@@ -258,7 +258,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[0]),
     .ring_out_data     (tile_ring_data[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[1:0]),
+    .scan_in           ({scan_in[8], scan_in[1:0]}),
     .scan_out          (tile_scan_out[0])
   );
 
@@ -297,7 +297,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[1]),
     .ring_out_data     (tile_ring_data[1]),
     .scan_en           (scan_en),
-    .scan_in           (tile_scan_out[0]),
+    .scan_in           ({tile_scan_out[0][2], scan_in[3:2]}),
     .scan_out          (tile_scan_out[1])
   );
 
@@ -336,7 +336,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[2]),
     .ring_out_data     (tile_ring_data[2]),
     .scan_en           (scan_en),
-    .scan_in           (tile_scan_out[1]),
+    .scan_in           ({tile_scan_out[1][2], scan_in[5:4]}),
     .scan_out          (tile_scan_out[2])
   );
 
@@ -375,7 +375,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[3]),
     .ring_out_data     (tile_ring_data[3]),
     .scan_en           (scan_en),
-    .scan_in           (tile_scan_out[2]),
+    .scan_in           ({tile_scan_out[2][2], scan_in[7:6]}),
     .scan_out          (tile_scan_out[3])
   );
 
@@ -435,7 +435,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[4]),
     .ring_out_data     (tile_ring_data[4]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:2]),
+    .scan_in           ({scan_in[17], scan_in[10:9]}),
     .scan_out          (tile_scan_out[4])
   );
 
@@ -530,7 +530,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[5]),
     .ring_out_data     (tile_ring_data[5]),
     .scan_en           (scan_en),
-    .scan_in           (safe_scan_out[4]),
+    .scan_in           ({safe_scan_out[4][2], scan_in[12:11]}),
     .scan_out          (tile_scan_out[5])
   );
 
@@ -625,7 +625,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[6]),
     .ring_out_data     (tile_ring_data[6]),
     .scan_en           (scan_en),
-    .scan_in           (safe_scan_out[5]),
+    .scan_in           ({safe_scan_out[5][2], scan_in[14:13]}),
     .scan_out          (tile_scan_out[6])
   );
 
@@ -720,7 +720,7 @@ module cru_top
     .ring_out_first    (tile_ring_first[7]),
     .ring_out_data     (tile_ring_data[7]),
     .scan_en           (scan_en),
-    .scan_in           (safe_scan_out[6]),
+    .scan_in           ({safe_scan_out[6][2], scan_in[16:15]}),
     .scan_out          (tile_scan_out[7])
   );
 
@@ -792,7 +792,14 @@ module cru_top
   assign link_tx_allow = safe_link_tx_allow;
   assign link_replay_valid = safe_link_replay_valid;
   assign link_replay_seq = safe_link_replay_seq;
-  assign scan_out[1:0] = tile_scan_out[3];
-  assign scan_out[3:2] = safe_scan_out[7];
+
+  // SCAN CHAINS
+  // Every core chain of a tile is a chain of its own. The ring chains run
+  // through tiles 0 to 3 and through tiles 4 to 7. The layout appends the
+  // top's own flops to chains 0 to 8.
+  assign scan_out[8:0] = {tile_scan_out[3][2], tile_scan_out[3][1:0], tile_scan_out[2][1:0],
+                          tile_scan_out[1][1:0], tile_scan_out[0][1:0]};
+  assign scan_out[17:9] = {safe_scan_out[7][2], safe_scan_out[7][1:0], safe_scan_out[6][1:0],
+                           safe_scan_out[5][1:0], safe_scan_out[4][1:0]};
 
 endmodule

@@ -51,8 +51,8 @@ module cru_top_tb;
   logic                                  pwr_sw_good = 0;
   logic                                  scan_en = 0;
   logic                                  scan_mode = 0;
-  logic [3:0]                            scan_in = '0;
-  logic [3:0]                            scan_out;
+  logic [TOP_SCAN_CHAINS-1:0]            scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0]            scan_out;
 
   cru_top dut (.*);
 

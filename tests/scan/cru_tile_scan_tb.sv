@@ -1,4 +1,4 @@
-// Scan shift testbench of the tile's final netlist: both chains at 100 MHz.
+// Scan shift testbench of the tile's final netlist: all three chains at 100 MHz.
 module cru_tile_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;

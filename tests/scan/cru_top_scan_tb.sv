@@ -1,11 +1,11 @@
-// Scan shift testbench of cru_top's final netlist with the tile's: all four chains at 100 MHz in scan mode.
+// Scan shift testbench of cru_top's final netlist with the tile's: all eighteen chains at 100 MHz in scan mode.
 module cru_top_scan_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
   import cru_pkg::*;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = TOP_SCAN_CHAINS;
 
   // DESIGN PORTS
   logic                                  core_clk;

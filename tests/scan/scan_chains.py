@@ -335,11 +335,12 @@ class Chains:
             self.chains[index] = {"length": length, "polarity": parity, "domains": domains, "order": order,
                                   "error": error}
 
-        # every scan flop on one chain, and one chain per domain
+        # every scan flop on one chain, every chain in one domain
         flops = [i for i in module.instances if self.netlist.is_scan_flop(i)]
         off_chain = [i for i in flops if i not in used]
         if off_chain:
             self.errors.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
+        held = defaultdict(int)
         for index, chain in self.chains.items():
             if chain["error"]:
                 continue
@@ -347,14 +348,10 @@ class Chains:
                 self.errors.append(f"chain {index}: flops of {len(chain['domains'])} clock domains "
                                    f"({', '.join(domain_text(d) for d in sorted(chain['domains'], key=str))})")
                 continue
-            domain = next(iter(chain["domains"]))
-            if chain["length"] != self.flops[domain]:
-                self.errors.append(f"chain {index}: {chain['length']} flops, while {domain_text(domain)} "
-                                   f"has {self.flops[domain]} scan flops")
-        covered = [next(iter(c["domains"])) for c in self.chains.values() if len(c["domains"]) == 1]
-        for domain in self.flops:
-            if covered.count(domain) != 1:
-                self.errors.append(f"{domain_text(domain)} is on {covered.count(domain)} chains")
+            held[next(iter(chain["domains"]))] += chain["length"]
+        for domain, count in self.flops.items():
+            if held[domain] != count:
+                self.errors.append(f"{domain_text(domain)} has {count} scan flops, and its chains hold {held[domain]}")
 
 
 def domain_text(domain):
@@ -378,8 +375,9 @@ def analyse(modules, name, library, cache):
 
 
 # COMMANDS
-# A chain must hold every scan flop of exactly one clock domain, where a
-# domain is the clock port with the clock gates on its way.
+# A chain holds scan flops of exactly one clock domain, and the chains of a
+# domain hold all of its scan flops, where a domain is the clock port with the
+# clock gates on its way.
 def trace_command(arguments):
     models = [Path(p) for p in arguments.models]
     library = cell_pins(models)

@@ -49,8 +49,8 @@ module cru_top_xprop_tb;
   logic                                  pwr_sw_good = 1'b0;
   logic                                  scan_en = 1'b0;
   logic                                  scan_mode = 1'b0;
-  logic [3:0]                            scan_in = '0;
-  logic [3:0]                            scan_out;
+  logic [TOP_SCAN_CHAINS-1:0]            scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0]            scan_out;
 
   cru_top dut (.*);
 
