@@ -167,12 +167,18 @@ IR_CASE_DROP = {"name": "drop/$(1)", "status": "pass", "text": "$(2) % (at most 
 ir-cases: | $(CHECK_BUILD)
 	rm -rf $(IR_CASE) && mkdir -p $(IR_CASE)
 	printf '$(IR_CASE_HEADER)\nu_a,VDD,M1,1.0,1.0,0.629000\nu_b,VDD,M1,2.0,2.0,0.628500\n' > $(IR_CASE)/whole.voltage.csv
-	$(PYTHON) scripts/ir_map.py $(IR_CASE)/whole.voltage.csv --supply 0.63 --die 4 4 --level case -o $(IR_CASE)/whole.png
+	$(PYTHON) scripts/ir_map.py $(IR_CASE)/whole.voltage.csv --supply 0.63 --die 4 4 --level case --load-factor 1.25 \
+	  -o $(IR_CASE)/whole.png > $(IR_CASE)/whole.log
+	grep -q 'worst 1.88 mV (0.298%) at u_b' $(IR_CASE)/whole.log
 	head -c -4 $(IR_CASE)/whole.voltage.csv > $(IR_CASE)/cut.voltage.csv
 	status=0; $(PYTHON) scripts/ir_map.py $(IR_CASE)/cut.voltage.csv --supply 0.63 --die 4 4 --level case \
 	  -o $(IR_CASE)/cut.png 2> $(IR_CASE)/cut.log || status=$$?; test $$status -eq 1
 	grep -q 'cut short' $(IR_CASE)/cut.log
 	test ! -e $(IR_CASE)/cut.png
+	status=0; $(PYTHON) scripts/ir_map.py $(IR_CASE)/whole.voltage.csv --supply 0.63 --die 4 4 --level case \
+	  --load-factor 0 -o $(IR_CASE)/no_load.png 2> $(IR_CASE)/no_load.log || status=$$?; test $$status -eq 1
+	grep -q 'not a positive number' $(IR_CASE)/no_load.log
+	test ! -e $(IR_CASE)/no_load.png
 	echo '{"checks": {"ir": {"items": [$(call IR_CASE_DROP,VDD,0.3,0.6), $(call IR_CASE_DROP,VSS,0.3,0.6)]}}}' \
 	  > $(IR_CASE)/tile.json
 	echo '{"checks": {"ir": {"items": [$(call IR_CASE_DROP,VDD,1.2,1.8), $(call IR_CASE_DROP,VDD_SW,1.2,1.8), $(call IR_CASE_DROP,VSS,1.2,1.8)]}}}' \
@@ -184,7 +190,75 @@ ir-cases: | $(CHECK_BUILD)
 	status=0; $(PYTHON) scripts/ir_budget.py --tile $(IR_CASE)/tile.json --top $(IR_CASE)/top.json \
 	  --switched-off $(IR_CASE)/cut_switched_off.txt > $(IR_CASE)/cut_budget.txt || status=$$?; test $$status -eq 2
 	grep -qx 'IR BUDGET CANNOT JUDGE' $(IR_CASE)/cut_budget.txt
-	@echo "ir_cases: the whole inputs passed, the cut voltage file and switched-off report failed as they must"
+	@echo "ir_cases: the whole inputs passed, the cut voltage file, zero load and cut switched-off report failed as they must"
+
+# HAND-OFF
+# Every view of both levels comes from the final databases into each level's hand-off folder. Each level's
+# abstract is read back against its DEF, and every timing view must read in the timer with an arc at every
+# port but those held by case analysis in the views' constraints (scan_en, and scan_mode at the top). The
+# capture-mask list names the capture registers of every timing exception of every mode for ATPG.
+HANDOFF_BUILD := $(CHECK_BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+ABSTRACT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_abstract.py
+VIEW_CHECK = $(TOP_STA) -no_init -no_splash -exit scripts/check_timing_view.tcl
+TILE_UNTIMED := scan_en
+TOP_UNTIMED := scan_en scan_mode
+TOP_SUPPLIES := VDD,VDD_SW,VSS
+TOP_SUPPLY_LAYERS := M8,M9
+TOP_ABSTRACT_CHECK = $(ABSTRACT_CHECK) --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(ASAP7_TECH_LEF) $(TOP_LAYOUT_LEFS) \
+  --top-layer $(TOP_MAX_LAYER) --supply $(TOP_SUPPLIES) --supply-layers $(TOP_SUPPLY_LAYERS)
+CAPTURE_MASK = $(PYTHON) scripts/capture_mask.py --top-netlist $(TOP_BUILD)/$(TOP_DESIGN).v \
+  --tile-netlist $(TOP_TILE_NETLIST) --libs $(call asap7_libs,SS,$(TOP_LAYOUT_VT)) --tile-sdc $(TOP_TILE_CROSSINGS) \
+  --sources $(TOP_SDC_DIRS) $(TILE_SDC_DIR) --sta $(TOP_STA)
+CAPTURE_MASK_LIST := $(TOP_HANDOFF)/capture_mask.txt
+
+.PHONY: handoff handoff-cases
+
+handoff: tile-handoff top-handoff | $(CHECK_BUILD)
+	mkdir -p $(HANDOFF_BUILD)
+	$(ABSTRACT_CHECK) --def $(TILE_BUILD)/$(TILE_TOP).def --lef $(ASAP7_TECH_LEF) $(TILE_LAYOUT_LEFS) \
+	  --abstract $(TILE_HANDOFF)/$(TILE_TOP).lef --top-layer $(TILE_MAX_LAYER) --supply VDD,VSS --supply-layers M6 \
+	  | tee $(HANDOFF_BUILD)/abstract_cru_tile.txt
+	$(TOP_ABSTRACT_CHECK) --abstract $(TOP_HANDOFF)/$(TOP_DESIGN).lef | tee $(HANDOFF_BUILD)/abstract_cru_top.txt
+	($(foreach corner,$(HANDOFF_CORNERS),\
+	  VIEW_LIBERTY=$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib VIEW_CELL=$(TILE_TOP) VIEW_UNTIMED="$(TILE_UNTIMED)" \
+	    VIEW_LEF=$(TILE_HANDOFF)/$(TILE_TOP).lef $(VIEW_CHECK) &&\
+	  VIEW_LIBERTY=$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib VIEW_CELL=$(TOP_DESIGN) VIEW_UNTIMED="$(TOP_UNTIMED)" \
+	    VIEW_LEF=$(TOP_HANDOFF)/$(TOP_DESIGN).lef $(VIEW_CHECK) &&) true) | tee $(HANDOFF_BUILD)/timing_views.txt
+	$(CAPTURE_MASK) $(foreach mode,$(TOP_MODES),--mode $(mode)=$(TOP_SDC_DIRS)/$(mode).sdc) \
+	  --work $(HANDOFF_BUILD)/capture_mask --output $(CAPTURE_MASK_LIST) | tee $(HANDOFF_BUILD)/capture_mask.txt
+	@echo "handoff: views of $(TILE_TOP) in $(TILE_HANDOFF), of $(TOP_DESIGN) in $(TOP_HANDOFF)"
+
+# Each check must fail on a good view with one deliberate edit: the abstract without one pin or with an
+# obstruction inside the notch, a timing view whose output lost its arcs, and a mode whose two exceptions
+# match no register and no path (tests/cases/capture_mask_unmatched.sdc). Exit code 1 is a failed check.
+HANDOFF_CASE := $(HANDOFF_BUILD)/cases
+
+handoff-cases: handoff
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	sed '/^  PIN ack_nak\[0\]$$/,/^  END ack_nak\[0\]$$/d' $(TOP_HANDOFF)/$(TOP_DESIGN).lef > $(HANDOFF_CASE)/pin_dropped.lef
+	status=0; $(TOP_ABSTRACT_CHECK) --abstract $(HANDOFF_CASE)/pin_dropped.lef > $(HANDOFF_CASE)/pin_dropped.txt \
+	  || status=$$?; test $$status -eq 1
+	grep -qx 'FAIL signal_pins: ack_nak\[0\] missing' $(HANDOFF_CASE)/pin_dropped.txt
+	sed '0,/^    LAYER M3 ;$$/s//&\n     RECT  200 300 210 310 ;/' $(TOP_HANDOFF)/$(TOP_DESIGN).lef > $(HANDOFF_CASE)/notch_blocked.lef
+	status=0; $(TOP_ABSTRACT_CHECK) --abstract $(HANDOFF_CASE)/notch_blocked.lef > $(HANDOFF_CASE)/notch_blocked.txt \
+	  || status=$$?; test $$status -eq 1
+	grep -q '^FAIL obstructions: M3 is blocked inside the notch' $(HANDOFF_CASE)/notch_blocked.txt
+	sed '/^    pin("dec_valid\[3\]") {$$/,/^    }$$/s/^      timing() {$$/      timing_cut() {/' \
+	  $(TOP_HANDOFF)/$(TOP_DESIGN)_SS.lib > $(HANDOFF_CASE)/arc_cut.lib
+	! cmp -s $(TOP_HANDOFF)/$(TOP_DESIGN)_SS.lib $(HANDOFF_CASE)/arc_cut.lib
+	status=0; VIEW_LIBERTY=$(HANDOFF_CASE)/arc_cut.lib VIEW_CELL=$(TOP_DESIGN) VIEW_UNTIMED="$(TOP_UNTIMED)" \
+	  $(VIEW_CHECK) > $(HANDOFF_CASE)/arc_cut.txt || status=$$?; test $$status -eq 1
+	grep -qx 'FAIL arc_cut.lib: dec_valid\[3\] (output) has no arc' $(HANDOFF_CASE)/arc_cut.txt
+	status=0; $(CAPTURE_MASK) --mode func=tests/cases/capture_mask_unmatched.sdc --work $(HANDOFF_CASE)/capture_mask \
+	  --output $(HANDOFF_CASE)/capture_mask.txt > $(HANDOFF_CASE)/capture_mask_unmatched.txt || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^FAIL tests/cases/capture_mask_unmatched.sdc:5 set_max_delay -from matches nothing' \
+	  $(HANDOFF_CASE)/capture_mask_unmatched.txt
+	grep -q '^FAIL tests/cases/capture_mask_unmatched.sdc:6 set_false_path matches no path' \
+	  $(HANDOFF_CASE)/capture_mask_unmatched.txt
+	test ! -e $(HANDOFF_CASE)/capture_mask.txt
+	@echo "handoff_cases: the dropped pin, the blocked notch, the cut arcs and the unmatched exceptions failed as they must"
 
 # MODELS
 model:
@@ -213,10 +287,18 @@ signoff:
 # IR BUDGET AND MAPS
 # The drops of both levels add, so the tile's and the top's drop of each rail, and VDD's with VDD_SW off, are
 # summed and held at 1.25 times full load to the specification's 3%. The maps are drawn from the sign-off runs
-# into build/signoff/maps, and ir-pictures copies them to doc/.
+# and the switched-off solve into build/signoff/maps, and ir-pictures copies them to doc/.
+# Every solve runs at full load, and each map shows its drops times IR_LOAD, because a static solve is linear
+# in the sink currents. Each map names its run (IR_RUN_TOP, IR_RUN_TILE).
 IR_MAPS := build/signoff/maps
 IR_RUNS := build/signoff
-IR_MAP = $(PYTHON) scripts/ir_map.py
+IR_LOAD := 1.25
+IR_RUN_TOP ?= top sign-off run
+IR_RUN_TILE ?= tile sign-off run
+IR_MAP = $(PYTHON) scripts/ir_map.py --load-factor $(IR_LOAD) --supply $(TOP_SUPPLY_VOLTS)
+IR_TOP_MAP = $(IR_MAP) --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(TOP_TILE_LEF) --bumps $(TOP_BUILD)/bumps/bumps.csv
+IR_TILE_MAP = $(IR_MAP) --def $(TILE_BUILD)/$(TILE_TOP).def --run "$(IR_RUN_TILE)"
+IR_PICTURES := ir_top_vdd.png ir_top_vdd_sw.png ir_top_vss.png ir_top_vdd_sw_off.png ir_tile_vdd.png ir_tile_vss.png
 
 ir-budget: | $(CHECK_BUILD)
 	$(PYTHON) scripts/ir_budget.py --tile $(IR_RUNS)/cru_tile/report.json --top $(IR_RUNS)/cru_top/report.json \
@@ -224,15 +306,16 @@ ir-budget: | $(CHECK_BUILD)
 
 ir-maps:
 	mkdir -p $(IR_MAPS)
-	$(IR_MAP) $(IR_RUNS)/cru_top/ir/VDD.voltage.csv --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(TOP_TILE_LEF) \
-	  --run "top sign-off run" -o $(IR_MAPS)/ir_top_vdd.png
-	$(IR_MAP) $(IR_RUNS)/cru_top/ir/VDD_SW.voltage.csv --def $(TOP_BUILD)/$(TOP_DESIGN).def --lef $(TOP_TILE_LEF) \
-	  --run "top sign-off run" -o $(IR_MAPS)/ir_top_vdd_sw.png
-	$(IR_MAP) $(IR_RUNS)/cru_tile/ir/VDD.voltage.csv --def $(TILE_BUILD)/$(TILE_TOP).def \
-	  --run "tile sign-off run" -o $(IR_MAPS)/ir_tile_vdd.png
+	$(IR_TOP_MAP) $(IR_RUNS)/cru_top/ir/VDD.voltage.csv --run "$(IR_RUN_TOP)" -o $(IR_MAPS)/ir_top_vdd.png
+	$(IR_TOP_MAP) $(IR_RUNS)/cru_top/ir/VDD_SW.voltage.csv --run "$(IR_RUN_TOP)" -o $(IR_MAPS)/ir_top_vdd_sw.png
+	$(IR_TOP_MAP) $(IR_RUNS)/cru_top/ir/VSS.voltage.csv --run "$(IR_RUN_TOP)" -o $(IR_MAPS)/ir_top_vss.png
+	$(IR_TOP_MAP) $(TOP_BUILD)/reports/ir_switched_off_VDD.csv --net VDD --condition "VDD_SW off" \
+	  --run "$(IR_RUN_TOP), own solve with VDD_SW off" -o $(IR_MAPS)/ir_top_vdd_sw_off.png
+	$(IR_TILE_MAP) $(IR_RUNS)/cru_tile/ir/VDD.voltage.csv -o $(IR_MAPS)/ir_tile_vdd.png
+	$(IR_TILE_MAP) $(IR_RUNS)/cru_tile/ir/VSS.voltage.csv -o $(IR_MAPS)/ir_tile_vss.png
 
 ir-pictures: ir-maps
-	cp $(IR_MAPS)/ir_top_vdd.png $(IR_MAPS)/ir_top_vdd_sw.png $(IR_MAPS)/ir_tile_vdd.png doc/
+	cp $(addprefix $(IR_MAPS)/,$(IR_PICTURES)) doc/
 
 # README PICTURE
 # The small pictures of the routed top and tile in doc/ are drawn from their DEFs at 0.8 and 0.2 um a pixel.

@@ -6,37 +6,67 @@ These notes are for the chip team that places ``cru_top``. The ports, registers 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from the RTL and writes every view under ``build/``.
+``make handoff`` writes every view of both levels from the final databases into each level's hand-off folder and checks them. ``make signoff`` rebuilds those databases from the RTL. The views are build outputs and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile
-     - Top
+     - Tile, in ``build/tile-flow/handoff/``
+     - Top, in ``build/top-flow/handoff/``
    * - GDS
-     - ``build/tile-flow/cru_tile.gds``
-     - ``build/top-flow/cru_top.gds`` (tile merged)
+     - ``cru_tile.gds``
+     - ``cru_top.gds`` (tile merged)
    * - LEF abstract
-     - ``build/tile-flow/handoff/cru_tile.lef``
-     -
-   * - Liberty (SS, TT, FF, one corner a session)
-     - ``build/tile-flow/handoff/cru_tile_{SS,TT,FF}.lib``
-     -
+     - ``cru_tile.lef``
+     - ``cru_top.lef``
+   * - Liberty, one corner a session
+     - ``cru_tile_{SS,TT,FF}.lib``
+     - ``cru_top_{SS,TT,FF}.lib``
    * - Netlist
-     - ``build/tile-flow/handoff/cru_tile.v``
-     - ``build/top-flow/cru_top.v``
+     - ``cru_tile.v``
+     - ``cru_top.v``
    * - SPEF
-     - ``build/tile-flow/handoff/cru_tile_{SS,TT,FF}.spef``
-     - ``build/top-flow/cru_top_{SS,FF}.spef``
-   * - SDC
-     - ``constraints/cru_tile/`` (``views.sdc`` for the Liberty views)
-     - ``constraints/cru_top/``
+     - ``cru_tile_{SS,TT,FF}.spef``
+     - ``cru_top_{SS,TT,FF}.spef``
+   * - SDC of each mode, as the timer writes it after the flow
+     - ``cru_tile_{func,shift}.sdc``
+     - ``cru_top_{func,func_swoff,shift}.sdc``
+   * - Source SDC
+     - ``constraints/`` (copy of ``constraints/cru_tile/``)
+     - ``constraints/`` (copy of ``constraints/cru_top/``)
    * - UPF
-     - ``upf/cru_tile.upf``
-     - ``upf/cru_top.upf``
+     - ``cru_tile.upf``
+     - ``cru_top.upf``
+   * - ATPG capture-mask list
+     -
+     - ``capture_mask.txt`` (section ATPG masking)
 
-The tile's Liberty views were written from constraints without port drivers, because a driver in the view adds its delay to every arc and hides hold at the top.
+The written SDC has every query resolved to the final netlist's objects. At the tile, ``func_swoff`` reads the functional constraints, so the tile has two modes. The top's written SDC holds the top's own exceptions only, and the tile's apply inside every tile copy from the tile's ``crossings.sdc``.
+
+The Liberty views of both levels are written from the functional constraints without port drivers (``views.sdc``), because a driver in the view adds its delay to every arc and hides hold at the next level up. Each corner's view is written with that corner alone loaded and reads that corner's SPEF. A view leaves out the exceptions that name an end point, so the top's view checks ``core_rst_n`` and ``ring_rst_n`` against both clocks, setup and hold, which is tighter than their bounds in ``crossings.sdc``. The chip's own timing of the top must read those exceptions.
+
+The top's abstract is the bounding box of the L-shaped die (291.276 x 510.840 um). M1 to M7 are blocked over the L alone, and the notch (131.112 x 255.420 um at the north-east corner) is free on every layer. The kit's technology LEF has no overlap layer, so the notch is carried by the obstructions alone, and the chip's placer must be allowed to place the allocator inside the top's bounding box there. Every signal pin sits on its edge and layer as in the DEF. VDD, VDD_SW and VSS are pins made of their M8 and M9 straps, with VDD_SW only over tiles 4 to 7. Rails, lower straps and vias are left out, because the chip joins the grid on M8 and M9 only.
+
+``make handoff`` holds every view to these checks, and ``make handoff-cases`` shows that each check fails on a good view with one deliberate edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+     - Fails on
+   * - ``scripts/check_abstract.py``
+     - Each level's LEF read back against its DEF: the size equals the die, the obstructions on every layer up to the top signal layer cover the outline exactly and leave the notch free, none lies above, every signal pin is on the DEF's layer and place, and the supply pins lie on the supply layers only
+     - The top's abstract without pin ``ack_nak[0]``, and with an obstruction inside the notch on M3
+   * - ``scripts/check_timing_view.tcl``
+     - Each of the six Liberty views reads in OpenSTA, every port but the clocks and those held by case analysis (``scan_en``, and ``scan_mode`` at the top) ends at least one arc, and the ports equal the abstract's signal pins
+     - The top's SS view with the arcs of ``dec_valid[3]`` removed
+   * - ``scripts/capture_mask.py``
+     - Every exception of both levels is read in some mode, its objects exist, and it reaches at least one capture point
+     - ``tests/cases/capture_mask_unmatched.sdc``, whose two exceptions name no register and no path
+
+In the hand-off build of commit <lead fills in>, both abstracts passed with 1,088 tile pins and 6,689 top pins, and the top's supply pins held 97 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,088 ports with 1,085 timed (2,178 arc sets) and the top's 6,689 with 6,685 timed (13,383 arc sets) at each corner.
 
 Constraints
 -----------
@@ -53,11 +83,50 @@ The clamp and fence enables and the switched group's core reset are ordinary ``c
 ATPG masking
 ------------
 
-An at-speed pattern that captures the end of an unconstrained or relaxed path can fail at a supply where the chip works, which sets a false Vmin (*Debugging and Preventing Abnormally High Vmin during Logic Scan Test Bring-up*, sections 3.6 and 4.1). Mask these capture flops in every at-speed pattern:
+The two clocks are asynchronous, and every path between them, or from and to an asynchronous port, is one of the exceptions under Constraints. Those paths are held to a bound of one core period without a hold check and are never timed against a capture edge. An at-speed pattern that captures such a path can fail at a supply where the chip works, which sets a false Vmin (*Debugging and Preventing Abnormally High Vmin during Logic Scan Test Bring-up*, section 3.6). The remedy there is to mask the capture flops of those paths before the patterns reach the tester (section 4.1). A capture flop left out of the mask brings the failure back (section 6.2), so we generate the list from the constraints and the final netlists rather than by hand.
 
-- the first stage of every synchronizer (instances ``*u_sync*``, which are not scanned either);
-- in each tile, the core-domain registers that the ring node's held command fields reach (``u_config.*`` register file and read data) and the ring node's response registers that the held read data reach;
-- at the top, the sequencer's registers that the ring master's held fields reach, the ring master's registers that the sequencer's held read data reach, and the ring master's receive registers behind tile 7's clamped ring outputs.
+The capture rule for at-speed patterns (launch off capture) is:
+
+- Each capture pulses one clock, ``core_clk`` or ``ring_clk``, and the other stays off. No crossing path is then launched and captured at speed, and no mask is needed.
+- Where a pattern pulses both clocks in one capture, every capture register in ``capture_mask.txt`` is masked in that pattern.
+- Primary inputs are held and outputs are not strobed during an at-speed capture, so the paths from ``pwr_sw_good`` and the two resets and the path to ``pwr_sw_req`` are never tested at speed. Their capture points are in the list too, for a tester that does otherwise. The synchronizers' first stages among them are not scanned.
+
+``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
+
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the hand-off build of commit <lead fills in>.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exceptions
+     - Paths
+     - Capture points
+   * - tile ``crossings.sdc`` lines 7 and 8, in each of the 8 copies
+     - ring node's request and held command fields into ``core_clk``
+     - 5,568 registers (696 a copy: the configuration registers and the request synchronizer)
+   * - tile ``crossings.sdc`` lines 15 and 16, in each copy
+     - configuration side's acknowledge, read data and error into ``ring_clk``
+     - 272 registers (34 a copy)
+   * - top ``crossings.sdc`` lines 4 and 5
+     - ``pwr_sw_good`` into its synchronizer
+     - 1 register
+   * - top ``crossings.sdc`` lines 9 and 10
+     - sequencer to ``pwr_sw_req``
+     - 1 port
+   * - top ``crossings.sdc`` lines 27 and 28
+     - ring master's request, held fields and bypass state into ``core_clk``
+     - 69 registers
+   * - top ``crossings.sdc`` lines 29 and 30
+     - ``ring_rst_n`` into ``core_clk``
+     - 1 register
+   * - top ``crossings.sdc`` lines 39 and 40
+     - sequencer's acknowledge, read data, bypass, clamp, clock enable and release into ``ring_clk``
+     - 260 registers and 1 port (``scan_out[3]``, which the clamp enable reaches through the clamp of the switched ring chain's scan output)
+   * - top ``crossings.sdc`` lines 41 and 42
+     - ``core_rst_n`` into ``ring_clk``
+     - 1 register
+
+Some registers are reached by more than one exception, so the list holds 6,076 registers and 2 ports in all. Of the registers, 3,048 are reached in ``func`` alone: those of tiles 4 to 7 and the ring master's receive registers behind tile 7's clamps. ``func_swoff`` stops the group's clocks and holds its clamps, and in ``shift`` the timer leaves the registers behind the group's clock gates unclocked, because their test enable is held at 1.
 
 Scan
 ----
@@ -74,7 +143,138 @@ Both resets are synchronous and timed as ordinary inputs. A joint power-on reset
 Power
 -----
 
-VDD feeds the top and tiles 0 to 3, VDD_SW tiles 4 to 7, and VSS is shared. The tile's supply pins are on M6. The top's grid runs to an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7. The board must keep VDD_SW in range for at least 100 ns after it drops ``pwr_sw_good`` without a request, so that the clamps assert before the group's outputs fail. No isolation or level-shifting cell is needed beyond the RTL's clamps. Each output of tiles 4 to 7 runs as a bare wire to its clamp, which sits just outside the tile across the edge from its pin, because a buffer ahead of the clamp would have a floating input with VDD_SW off. The floorplan check's ``clamped`` item holds the layout to that.
+VDD feeds the top and tiles 0 to 3, VDD_SW feeds tiles 4 to 7, and VSS is shared. Both supplies are 0.63 V at SS. The board's regulator switches VDD_SW, so the design contains no switch cell. The tile's supply pins are on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh under bumps on a 50 um array, with VDD_SW bumps only over tiles 4 to 7.
+
+Domains and UPF
+~~~~~~~~~~~~~~~
+
+Each level has a UPF in ``upf/``. The tile is one domain, and its VDD pin is tied to VDD or VDD_SW by the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - UPF
+     - Primary supply
+     - Contents
+   * - ``PD_TILE``
+     - ``upf/cru_tile.upf``
+     - VDD, VSS
+     - The whole tile
+   * - ``PD_AON``
+     - ``upf/cru_top.upf``
+     - VDD, VSS
+     - The top's own logic, the clamps, and tiles 0 to 3
+   * - ``PD_SW``
+     - ``upf/cru_top.upf``
+     - VDD_SW, VSS
+     - Tiles 4 to 7 (``u_tile4`` to ``u_tile7``)
+
+The top's power state table has two states: ``all_on`` and ``switched_off`` (VDD_SW off). Both domains run at the same voltage, so no level shifter is needed, and no state is retained.
+
+The clamps are ordinary AND and OR gates written in the RTL (instances of ``iso_clamp_low`` and ``iso_clamp_high`` in ``cru_top``), placed in always-on rows. The UPF states them as isolation in the parent, supplied by VDD and VSS, so that an implementation tool adds no isolation cell of its own. Every isolation signal is an output of ``u_power_sequencer`` and is active high. The fence outputs are asserted in every state in which the clamps are, and also while the group drains before power-down and while it starts after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strategy
+     - Outputs of tiles 4 to 7
+     - Clamped to
+     - Isolation signal
+   * - ``iso_links_west``, ``iso_links_east``
+     - ``link_vc_avail``, ``link_tx_allow``, ``link_replay_valid``, ``link_replay_seq``
+     - 0
+     - ``clamp_west``, ``clamp_east``
+   * - ``iso_ready_west``, ``iso_ready_east``
+     - ``req_ready``
+     - 0
+     - ``fence_west``, ``fence_east``
+   * - ``iso_channel``
+     - ``dec_valid``, ``dec_port``, ``dec_cand``, ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``, ``scan_out``
+     - 0
+     - ``clamp_channel``
+   * - ``iso_congestion``
+     - ``cong_out``
+     - 1 (congestion 7)
+     - ``fence_channel``
+
+Inputs of a switched tile need no isolation, because the gates that receive them have no supply while it is off. Each output of tiles 4 to 7 runs as a bare wire to its clamp, which sits just outside the tile across the edge from its pin, because a buffer ahead of the clamp would have a floating input with VDD_SW off. The floorplan check's ``clamped`` item holds the layout to that.
+
+Sequencing
+~~~~~~~~~~
+
+The sequencer steps the group through power-up and power-down on ``core_clk`` (interface specification, section Switched group and power sequencing):
+
+- Power-up starts when software sets ``group_on``. The sequencer raises ``pwr_sw_req`` and waits for the synchronized ``pwr_sw_good`` and then ``SETTLE`` cycles (1,024 at reset). It runs the group's clocks for 16 cycles with the resets held, releases the clamps, and releases the resets for 16 cycles before the ring master leaves bypass between packets. Software then writes the limits and sets the port enables.
+- Power-down starts when software clears ``group_on``. The fence holds for ``DRAIN`` cycles (64 at reset, at least 8), the ring master enters bypass, resets and clamps are asserted for 4 cycles, the clocks stop for 4 cycles, and ``pwr_sw_req`` falls.
+
+The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks. While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.
+
+If ``pwr_sw_good`` falls while the supply is requested, the clamps, the fence and the ring bypass assert at most 4 core cycles later, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns that this takes at 1.0 GHz in section Loss of VDD_SW without a request.
+
+IR drop
+~~~~~~~
+
+The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make ir-budget`` sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
+
+The figures below are from the clean-checkout sign-off runs (``runs/top-signoff.rst``), with the tile at commit 918359c and the top at commit 655c096.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile (%)
+     - Top (%)
+     - Sum (%)
+     - At 1.25 x full load (%)
+     - Limit (%)
+     - Result
+   * - VDD
+     - 0.335
+     - 1.003
+     - 1.339
+     - 1.673
+     - 3.0
+     - met
+   * - VDD_SW
+     - 0.335
+     - 1.349
+     - 1.684
+     - 2.106
+     - 3.0
+     - met
+   * - VDD with VDD_SW off
+     - 0.335
+     - 1.017
+     - 1.352
+     - 1.690
+     - 3.0
+     - met
+   * - VSS
+     - 0.260
+     - 2.074
+     - 2.333
+     - 2.917
+     - 3.0
+     - met, but the top is over its 1.8% share
+
+Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``), each with its worst point marked and the run that made it in its title. Each map is the full-load solve's drop times 1.25. In the top's maps every tile is drawn at the drop of its supply node, and the drop inside the tile, shown in the tile's own maps, adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Rail
+   * - ``ir_top_vdd.png``
+     - VDD at the top
+   * - ``ir_top_vdd_sw.png``
+     - VDD_SW at the top
+   * - ``ir_top_vss.png``
+     - VSS at the top
+   * - ``ir_top_vdd_sw_off.png``
+     - VDD at the top with VDD_SW off
+   * - ``ir_tile_vdd.png``, ``ir_tile_vss.png``
+     - VDD and VSS in the tile
 
 Known limits of this release
 ----------------------------

@@ -145,6 +145,7 @@ def parse_arguments():
     parser.add_argument("voltages", help="sign-off's ir/NET.voltage.csv")
     parser.add_argument("-o", "--output", required=True, help="PNG to write")
     parser.add_argument("--net", help="supply net (default: from the file name)")
+    parser.add_argument("--condition", default="", help="state of the other supplies, for the title")
     parser.add_argument("--level", help="design level (default: the DEF's design)")
     parser.add_argument("--run", default="", help="run that made the figures, for the title")
     parser.add_argument("--supply", type=float,
@@ -157,6 +158,8 @@ def parse_arguments():
     parser.add_argument("--bumps", help="bump table (net,x_um,y_um); the net's bumps are drawn")
     parser.add_argument("--bump-size", type=float, default=16.0, help="bump pad in um")
     parser.add_argument("--bin", type=float, help="map bin in um (default: 1/150 of the longer side)")
+    parser.add_argument("--load-factor", type=float, default=1.0,
+                        help="load over the solved full load; every drop is scaled by it")
     parser.add_argument("--scale-mv", type=float, help="top of the colour bar in mV (default: the worst drop)")
     parser.add_argument("--width", type=int, default=760, help="picture width in pixels")
     return parser.parse_args()
@@ -178,7 +181,13 @@ def main():
     supply = arguments.supply or nominal
     if not supply:
         raise InputError(f"no --supply, and no log beside {voltages} names a supply for {net}")
-    rows = read_voltages(voltages, supply, nominal)
+    if not (math.isfinite(arguments.load_factor) and arguments.load_factor > 0.0):
+        raise InputError(f"--load-factor {arguments.load_factor} is not a positive number")
+
+    # A static solve is linear in the sink currents, so the drop at a
+    # higher load is the solved drop times the load factor.
+    load = arguments.load_factor
+    rows = [(name, x, y, load * drop) for name, x, y, drop in read_voltages(voltages, supply, nominal)]
 
     # DIE AND BLOCKS
     places, sizes = {}, read_block_sizes(arguments.lef)
@@ -228,6 +237,19 @@ def main():
     worst_mv = 1000.0 * worst[3]
     scale_mv = arguments.scale_mv or max(worst_mv, 1e-3)
 
+    # TITLE LINES
+    _, worst_x, worst_y, _ = worst
+    percent = 100.0 * worst[3] / supply
+    subject = f"{level} {net}" + (f" with {arguments.condition}" if arguments.condition else "")
+    load_name = "full load" if load == 1.0 else f"{load:g} x full load"
+    title = [f"{subject}, static IR drop at {load_name}",
+             f"worst {worst_mv:.2f} mV, {percent:.3f}% of {supply:g} V, at ({worst_x:.1f}, {worst_y:.1f}) um",
+             f"worst pin {worst[0]}"]
+    if load != 1.0:
+        title.append(f"full-load solve x {load:g}, as static drop is linear in the load current")
+    if arguments.run:
+        title.append(arguments.run)
+
     # CANVAS
     # The map takes the left part, the colour bar and its labels the right, and
     # the title the top. KLayout's fixed font is about 10 pixels high
@@ -239,7 +261,7 @@ def main():
     bar_width = 22 * um_per_pixel
     label_x = bar_x + bar_width + 8 * um_per_pixel
     canvas = db.DBox(die_x1 - pad, die_y1 - 3.5 * pad,
-                     die_x1 - pad + arguments.width * um_per_pixel, die_y2 + 5.2 * pad)
+                     die_x1 - pad + arguments.width * um_per_pixel, die_y2 + (len(title) + 1.2) * pad)
     height_pixels = round(canvas.height() / um_per_pixel)
 
     view = lay.LayoutView()
@@ -256,7 +278,8 @@ def main():
         "blocks": (layout.layer(2, 0), 0x404040, 1),
         "bumps": (layout.layer(3, 0), 0x606060, 1),
         "worst": (layout.layer(4, 0), 0x000000, 2),
-        "text": (layout.layer(5, 0), 0x000000, 0),
+        "plate": (layout.layer(5, 0), 0xffffff, 0),
+        "text": (layout.layer(6, 0), 0x000000, 0),
     }
 
     def shapes(name):
@@ -290,32 +313,33 @@ def main():
                 bump_count += 1
 
     # WORST PIN
-    _, worst_x, worst_y, _ = worst
+    # The label stands on a white plate, so that it reads over the hottest bins.
     radius = 7 * um_per_pixel
     ring = db.DPath([db.DPoint(worst_x + radius * math.cos(angle * math.pi / 12),
                                worst_y + radius * math.sin(angle * math.pi / 12)) for angle in range(25)],
                     2 * um_per_pixel)
     shapes("worst").insert(ring)
-    worst_label = f"worst {worst_mv:.2f} mV"
+    worst_label = f"worst {worst_mv:.2f} mV, {percent:.3f}%"
+    label_width = (len(worst_label) * 8.2 + 6) * um_per_pixel
     if worst_x - die_x1 < die_width / 2:
+        plate_x = worst_x + 1.6 * radius - 3 * um_per_pixel
         text(worst_label, worst_x + 1.6 * radius, worst_y)
     else:
+        plate_x = worst_x - 1.6 * radius + 3 * um_per_pixel - label_width
         text(worst_label, worst_x - 1.6 * radius, worst_y, db.HAlign.HAlignRight)
+    shapes("plate").insert(db.DBox(plate_x, worst_y - 7 * um_per_pixel,
+                                   plate_x + label_width, worst_y + 7 * um_per_pixel))
 
     # TITLE
-    percent = 100.0 * worst[3] / supply
-    title = [f"{level} {net} static IR drop: worst {worst_mv:.2f} mV, {percent:.3f}% of {supply:g} V"]
-    if arguments.run:
-        title.append(arguments.run)
-    title.append(f"worst pin {worst[0]} at ({worst_x:.1f}, {worst_y:.1f}) um")
     for number, line in enumerate(title):
-        text(line, die_x1, die_y2 + (4.2 - number) * pad)
+        text(line, die_x1, die_y2 + (len(title) + 0.2 - number) * pad)
     notes = [f"worst pin per {step:.2f} um bin"]
-    if blocks:
-        notes.append("each block at its supply node")
     if bump_count:
-        notes.append(f"{bump_count} {net} bumps outlined")
-    text(", ".join(notes), die_x1, die_y1 - 2.0 * pad)
+        notes[0] += f", {bump_count} {net} bumps outlined"
+    if blocks:
+        notes.append("each block at its supply node, without the drop inside it")
+    for number, line in enumerate(notes):
+        text(line, die_x1, die_y1 - (1.5 + number) * pad)
 
     # An image is placed by its centre, so each matrix moves the lower left
     # corner of pixel (0, 0) to the given point.
@@ -368,7 +392,7 @@ def main():
             if layout.get_info(layer_index).layer == properties.source_layer:
                 properties.fill_color = colour
                 properties.frame_color = colour
-                properties.dither_pattern = 1
+                properties.dither_pattern = 0 if name == "plate" else 1
                 properties.width = width
         view.set_layer_properties(iterator, properties)
         iterator.next()
@@ -376,8 +400,8 @@ def main():
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     view.save_image_with_options(str(arguments.output), arguments.width, height_pixels,
                                  0, 0, 0, canvas, False)
-    print(f"ir_map: {level} {net}: worst {worst_mv:.2f} mV ({percent:.3f}%) at {worst[0]}, "
-          f"{len(rows)} pins, {arguments.output}")
+    print(f"ir_map: {subject} at {load:g} x full load: worst {worst_mv:.2f} mV ({percent:.3f}%) at {worst[0]} "
+          f"({worst_x:.1f}, {worst_y:.1f}), {len(rows)} pins, {arguments.output}")
 
 
 if __name__ == "__main__":

@@ -16,7 +16,10 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# views.sdc sets views_without_drivers to leave the drivers out of the timing views.
+if {![info exists views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -206,8 +206,12 @@ tile-gds: tile-final
 # HAND-OFF VIEWS
 # The routed tile's abstract and netlist come from the final stage. Each
 # corner's parasitics and timing view are written in a session of their own
-# with that corner alone loaded, from the SDC without port drivers.
+# with that corner alone loaded, from the SDC without port drivers. The timer
+# then writes each mode's constraints as read on the final netlist, and the
+# GDS, the UPF and the source constraints are copied beside the views.
+# func_swoff reads the functional constraints at the tile.
 TILE_HANDOFF_CORNERS := SS TT FF
+TILE_MODES := func shift
 
 tile-handoff: tile-final tile-gds
 	$(foreach corner,$(TILE_HANDOFF_CORNERS),\
@@ -218,7 +222,19 @@ tile-handoff: tile-final tile-gds
 	    --settings $(FLOW_VARIABLES) FLOW_CORNER FLOW_RCX FLOW_HANDOFF \
 	    --outputs $(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib $(TILE_HANDOFF)/$(TILE_TOP)_$(corner).spef \
 	    -- $(call pnr_model,$(TILE_BUILD)/logs/handoff_$(corner).json,$(TILE_FLOW_DIR)/handoff.tcl) &&) true
-	ls -l $(TILE_HANDOFF) $(TILE_BUILD)/$(TILE_TOP).gds
+	$(foreach mode,$(TILE_MODES),\
+	  FLOW_SDC=$(TILE_SDC_DIR)/$(mode).sdc FLOW_SPEF=$(TILE_HANDOFF)/$(TILE_TOP)_SS.spef \
+	  FLOW_MODE_SDC=$(TILE_HANDOFF)/$(TILE_TOP)_$(mode).sdc \
+	  $(STAMP) $(TILE_HANDOFF)/sdc_$(mode).stamp --log $(TILE_BUILD)/logs/handoff_sdc_$(mode).log \
+	    --inputs $(TILE_BUILD)/$(TILE_TOP).odb $(TILE_HANDOFF)/$(TILE_TOP)_SS.spef $(TILE_SDC_FILES) $(TILE_COMMON_TCL) \
+	      $(TILE_FLOW_DIR)/mode_sdc.tcl $(PNR_HOOKS) $(TILE_LAYOUT_LIBS) \
+	    --settings $(FLOW_VARIABLES) FLOW_SPEF FLOW_MODE_SDC \
+	    --outputs $(TILE_HANDOFF)/$(TILE_TOP)_$(mode).sdc \
+	    -- $(call pnr,$(TILE_BUILD)/logs/handoff_sdc_$(mode).json,$(TILE_FLOW_DIR)/mode_sdc.tcl) &&) true
+	mkdir -p $(TILE_HANDOFF)/constraints
+	cp $(TILE_BUILD)/$(TILE_TOP).gds upf/$(TILE_TOP).upf $(TILE_HANDOFF)/
+	cp $(TILE_SDC_DIR)/*.sdc $(TILE_HANDOFF)/constraints/
+	ls -l $(TILE_HANDOFF)
 
 # TIMING VIEWS
 # One session a corner, from an SDC without port drivers. Until the tile is

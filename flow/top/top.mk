@@ -194,6 +194,13 @@ TOP_LIBS_FF := $(call asap7_libs,FF,$(TOP_LAYOUT_VT)) $(TOP_TILE_LIBS_FF)
 TOP_RCX := $(ASAP7_RCX)
 TOP_FAST_ENV := $(TOP_ENV) FLOW_LIBS="$(TOP_LIBS_FF)"
 
+# The typical corner serves only the hand-off views.
+TOP_TILE_LIBS_TT ?= $(TOP_TILE_HANDOFF)/cru_tile_TT.lib
+TOP_LIBS_TT := $(call asap7_libs,TT,$(TOP_LAYOUT_VT)) $(TOP_TILE_LIBS_TT)
+TOP_CORNER_LIBS_SS = $(TOP_LAYOUT_LIBS)
+TOP_CORNER_LIBS_TT = $(TOP_LIBS_TT)
+TOP_CORNER_LIBS_FF = $(TOP_LIBS_FF)
+
 # $(call top_session,ENV,RECORD,INPUT,SCRIPT,OUTPUTS,LIBS)
 top_session = $(1) FLOW_RCX=$(TOP_RCX) $(TOP_STAMP) $(TOP_BUILD)/$(2).stamp --log $(TOP_BUILD)/logs/$(2).log \
     --inputs $(TOP_BUILD)/$(3).odb $(wildcard $(TOP_SDC_DIRS)/*.sdc) $(TOP_TCL) $(TOP_FLOW_DIR)/$(4) \
@@ -241,6 +248,7 @@ top-eco: top-route
 # Extraction and the timing of each corner follow in OpenROAD sessions of
 # their own, from the DEF, since they save no stage.
 TOP_FINAL := $(addprefix $(TOP_BUILD)/$(TOP_DESIGN).,odb def v)
+TOP_FINAL_CORNERS := SS TT FF
 
 top-final: top-eco
 	$(TOP_STAMP) $(TOP_BUILD)/8_final.stamp --log $(TOP_BUILD)/logs/8_final.log \
@@ -248,11 +256,11 @@ top-final: top-eco
 	  --outputs $(TOP_FINAL) $(addprefix $(TOP_BUILD)/8_final.,odb def v) \
 	  -- sh -c 'for suffix in odb def v; do cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/8_final.$$suffix && \
 	    cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/$(TOP_DESIGN).$$suffix || exit 1; done'
-	$(foreach corner,SS FF,\
-	  $(if $(filter FF,$(corner)),$(TOP_FAST_ENV),$(TOP_ENV)) FLOW_CORNER=$(corner) FLOW_RCX=$(TOP_RCX) \
+	$(foreach corner,$(TOP_FINAL_CORNERS),\
+	  $(TOP_ENV) FLOW_LIBS="$(TOP_CORNER_LIBS_$(corner))" FLOW_CORNER=$(corner) FLOW_RCX=$(TOP_RCX) \
 	  $(TOP_STAMP) $(TOP_BUILD)/8_final_$(corner).stamp --log $(TOP_BUILD)/logs/8_final_$(corner).log \
 	    --inputs $(TOP_BUILD)/8_final.def $(wildcard $(TOP_SDC_DIRS)/*.sdc) $(TOP_TCL) $(TOP_FLOW_DIR)/final.tcl \
-	      $(TOP_KIT_FILES) $(TOP_LIBS_FF) $(TOP_RCX) \
+	      $(TOP_KIT_FILES) $(TOP_CORNER_LIBS_$(corner)) $(TOP_RCX) \
 	    --settings $(TOP_VARIABLES) FLOW_RCX FLOW_CORNER \
 	    --outputs $(TOP_BUILD)/$(TOP_DESIGN)_$(corner).spef $(TOP_BUILD)/reports/8_final_$(corner)_paths.txt \
 	    -- $(TOP_OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/final.tcl &&) true
@@ -272,6 +280,60 @@ top-gds: top-final
 	    --lefs $(ASAP7_TECH_LEF) $(TOP_LAYOUT_LEFS) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) --top $(TOP_DESIGN) \
 	    --out $(TOP_BUILD)/$(TOP_DESIGN).gds
 	tail -1 $(TOP_BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+# The abstract blocks the L-shaped die up to the top signal layer and gives
+# each supply its M8 and M9 straps as pins. Each corner's timing view is
+# written in a session of its own with that corner alone loaded, from the
+# routed design, its SPEF of that corner and the constraints without port
+# drivers. The timer writes the constraints of each mode as read on the
+# final netlist.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_VIEW_SDC := $(TOP_SDC_DIRS)/views.sdc
+TOP_HANDOFF_CORNERS := SS TT FF
+
+# A timing view leaves out the exceptions that name an end (-to), so a view
+# session takes the block view's allowance on top of the top's own. The
+# reset ports then get setup and hold checks against both clocks, which is
+# tighter than their bounds, and the crossings between the top's registers
+# meet no port arc.
+top_model_extra = $(filter-out $(call pnr,,),$(call pnr_model,,))
+top_pnr_model = $(patsubst $(firstword $(call pnr,,)),$(firstword $(call pnr,,)) $(top_model_extra),$(call top_pnr,$(1),$(2)))
+
+.PHONY: top-handoff
+
+top-handoff: top-gds
+	mkdir -p $(TOP_HANDOFF)/constraints
+	FLOW_HANDOFF=$(TOP_HANDOFF) $(TOP_ENV) \
+	$(TOP_STAMP) $(TOP_HANDOFF)/abstract.stamp --log $(TOP_BUILD)/logs/handoff_abstract.log \
+	  --inputs $(TOP_BUILD)/$(TOP_DESIGN).odb $(TOP_BUILD)/geometry.tcl $(TOP_TCL) $(TOP_FLOW_DIR)/abstract.tcl \
+	    $(TOP_KIT_FILES) \
+	  --settings $(TOP_VARIABLES) FLOW_HANDOFF \
+	  --outputs $(TOP_HANDOFF)/$(TOP_DESIGN).lef \
+	  -- $(call top_pnr,$(TOP_BUILD)/logs/handoff_abstract.json,$(TOP_FLOW_DIR)/abstract.tcl)
+	$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+	  FLOW_HANDOFF=$(TOP_HANDOFF) $(TOP_ENV) FLOW_SDC=$(TOP_VIEW_SDC) FLOW_LIBS="$(TOP_CORNER_LIBS_$(corner))" \
+	  FLOW_CORNER=$(corner) \
+	  $(TOP_STAMP) $(TOP_HANDOFF)/views_$(corner).stamp --log $(TOP_BUILD)/logs/handoff_$(corner).log \
+	    --inputs $(TOP_BUILD)/$(TOP_DESIGN).odb $(TOP_BUILD)/$(TOP_DESIGN)_$(corner).spef \
+	      $(wildcard $(TOP_SDC_DIRS)/*.sdc) $(TOP_TCL) $(TOP_FLOW_DIR)/handoff.tcl $(PNR_HOOKS) \
+	      $(TOP_KIT_FILES) $(TOP_CORNER_LIBS_$(corner)) \
+	    --settings $(TOP_VARIABLES) FLOW_CORNER FLOW_HANDOFF \
+	    --outputs $(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib \
+	    -- $(call top_pnr_model,$(TOP_BUILD)/logs/handoff_$(corner).json,$(TOP_FLOW_DIR)/handoff.tcl) &&) true
+	$(foreach mode,$(TOP_MODES),\
+	  $(TOP_ENV) FLOW_SDC=$(TOP_SDC_DIRS)/$(mode).sdc FLOW_SPEF=$(TOP_BUILD)/$(TOP_DESIGN)_SS.spef \
+	  FLOW_MODE_SDC=$(TOP_HANDOFF)/$(TOP_DESIGN)_$(mode).sdc \
+	  $(TOP_STAMP) $(TOP_HANDOFF)/sdc_$(mode).stamp --log $(TOP_BUILD)/logs/handoff_sdc_$(mode).log \
+	    --inputs $(TOP_BUILD)/$(TOP_DESIGN).odb $(TOP_BUILD)/$(TOP_DESIGN)_SS.spef $(wildcard $(TOP_SDC_DIRS)/*.sdc) \
+	      $(TOP_TCL) $(TOP_FLOW_DIR)/mode_sdc.tcl $(PNR_HOOKS) $(TOP_KIT_FILES) \
+	    --settings $(TOP_VARIABLES) FLOW_SPEF FLOW_MODE_SDC \
+	    --outputs $(TOP_HANDOFF)/$(TOP_DESIGN)_$(mode).sdc \
+	    -- $(call top_pnr,$(TOP_BUILD)/logs/handoff_sdc_$(mode).json,$(TOP_FLOW_DIR)/mode_sdc.tcl) &&) true
+	cp $(TOP_BUILD)/$(TOP_DESIGN).v $(addprefix $(TOP_BUILD)/$(TOP_DESIGN)_,$(addsuffix .spef,$(TOP_FINAL_CORNERS))) \
+	  $(TOP_BUILD)/$(TOP_DESIGN).gds upf/$(TOP_DESIGN).upf $(TOP_HANDOFF)/
+	cp $(TOP_SDC_DIRS)/*.sdc $(TOP_HANDOFF)/constraints/
+	ls -l $(TOP_HANDOFF)
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, every mode at SS and FF, in a
