@@ -28,6 +28,9 @@ pnr_late = $(PNR_EXE) -no_init -no_splash -exit --no-guess --allow STA-1122 --al
 
 # The timing model leaves out exceptions with -to (LPN-0006). The tile's only
 # ones are the crossings between its own registers, which no port arc meets.
+# The top's are its own crossings too, and the bounds on the resets into the
+# other clock's synchronizer and on pwr_sw_req. Its view then checks each
+# reset against both clocks, setup and hold, which is tighter than the bound.
 pnr_model = $(PNR_EXE) -no_init -no_splash -exit --no-guess --allow LPN-0006 --run-record $(1) $(2)
 
 # A top stage allows two timing-model notes about its tiles: tied tile_id pins
