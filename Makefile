@@ -12,6 +12,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CHECK_BUILD ?= build/check
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -270,17 +271,17 @@ model:
 # must equal them. The own scripts that read the top's run (IR with VDD_SW off, the IR budget and maps)
 # follow it, and run whatever its verdict.
 signoff-tile: tile-handoff tile-equiv-final floorplan | $(CHECK_BUILD)
-	$(SIGNOFF) run signoff/cru_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_tile
+	$(SIGNOFF) run signoff/cru_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cru_tile
 
 top-sources: top-floorplan
 	cmp $(TOP_BUILD)/power_sources.toml signoff/cru_top.sources.toml \
 	  || { echo "top-sources: signoff/cru_top.sources.toml differs from the floorplan's bumps"; exit 1; }
 
 signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
-	$(SIGNOFF) run signoff/cru_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
+	$(SIGNOFF) run signoff/cru_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
 signoff:
-	status=0; $(MAKE) signoff-top || status=1; \
+	status=0; $(MAKE) -j 2 signoff-top || status=1; \
 	  $(MAKE) -k top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim || status=1; \
 	  exit $$status
 

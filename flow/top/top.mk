@@ -23,6 +23,7 @@ TOP_BLACKBOXES := cru_tile
 TOP_TILE_HANDOFF ?= build/tile-flow/handoff
 TOP_TILE_LEF ?= $(TOP_TILE_HANDOFF)/cru_tile.lef
 TOP_TILE_LIBS ?= $(TOP_TILE_HANDOFF)/cru_tile_SS.lib
+TOP_TILE_TARGET := $(if $(filter build/tile-flow/handoff,$(TOP_TILE_HANDOFF)),tile-handoff)
 
 # CONSTRAINTS
 TOP_SDC ?= constraints/cru_top/func.sdc
@@ -122,7 +123,7 @@ top-synth: | top-dirs
 	cat $(TOP_BUILD)/reports/1_synth_cells.txt
 
 # FLOORPLAN
-top-floorplan: top-synth
+top-floorplan: top-synth $(TOP_TILE_TARGET)
 	$(PYTHON) $(TOP_FLOW_DIR)/floorplan.py $(TOP_TILE_LEF) --channel $(TOP_CHANNEL) \
 	  --margins $(TOP_MARGINS) --notch $(TOP_NOTCH) \
 	  --south-pin-tracks $(TOP_SOUTH_PIN_TRACKS) \
