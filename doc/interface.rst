@@ -457,7 +457,7 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
 
 Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63.
 
-Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group.
+Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group. ``pwr_sw_req`` falls only after the group is clamped, in reset and without clocks, so the board may turn VDD_SW off once it has fallen.
 
 If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command. After the error response for a command to tiles 0 to 3, ``ring_cmd_ready`` stays 0 until the old response has passed tile 3, so that the next command never meets it in the ring.
 
