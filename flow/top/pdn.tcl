@@ -30,6 +30,8 @@ add_pdn_stripe -grid top -layer M7 -width $flow(m7_width) -spacing $flow(m7_spac
   -pitch $flow(m7_pitch) -offset $flow(m7_offset)
 add_pdn_stripe -grid top -layer M8 -width $flow(m8_width) -spacing $flow(m8_spacing) \
   -pitch $flow(m8_pitch) -offset $flow(m8_offset)
+add_pdn_stripe -grid top -layer M8 -width $flow(m8_margin_width) -spacing $flow(m8_margin_spacing) \
+  -pitch $flow(m8_pitch) -offset $flow(m8_margin_offset) -number_of_straps 1
 add_pdn_stripe -grid top -layer M9 -width $flow(m9_width) -spacing $flow(m9_spacing) \
   -pitch $flow(m9_pitch) -offset $flow(m9_offset)
 add_pdn_connect -grid top -layers {M1 M2}

@@ -143,6 +143,59 @@ scan_check_left
 # of the tiles included, so the tiles' pins see the top's drive and load.
 buffer_ports -buffer_cell $flow(port_buffer)
 
+# PORT-LINK HOLD DELAY
+# A port link on the west edge reaches its tile through the port buffer and
+# about 12 um of wire, yet at FF the tile's hold view wants its data held up
+# to about 40 ps past the clock edge at the register that the input delays
+# count from. The hold repair at FF cannot serve these links, because their
+# setup slack there lies below its setup guard. Each link therefore gets a
+# fixed delay buffer behind its port buffer, held from repair, which spends
+# part of the 100 ps that the tile's input budget leaves the top for its wire.
+set delayed 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set link 0
+  foreach pattern $flow(link_patterns) {
+    if {[string match $pattern $port]} {
+      set link 1
+    }
+  }
+  if {!$link || [$bterm getIoType] ne "INPUT" || [[$bterm getBBox] xMin] > 0} {
+    continue
+  }
+  set port_buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    continue
+  }
+  set tile_pins {}
+  set other 0
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend tile_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } else {
+      incr other
+    }
+  }
+  if {[llength $tile_pins] == 0 || $other > 0} {
+    continue
+  }
+  lassign [$port_buffer getLocation] x y
+  set buffer [insert_buffer -buffer_cell $flow(link_hold_buffer) -load_pins [get_pins $tile_pins] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name link_delay -net_name link_delay_net]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  incr delayed
+}
+puts "place: $delayed port links on the west edge take a fixed delay buffer"
+
 # PLACEMENT WITH THE CHAINS
 global_placement -timing_driven -incremental -density $flow(place_density)
 

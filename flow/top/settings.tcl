@@ -52,6 +52,17 @@ set flow(m8_width) 2.0
 set flow(m8_spacing) 1.0
 set flow(m8_pitch) 10.0
 set flow(m8_offset) 5.0
+# The mesh's first M8 pair lies on the switched rectangle's south edge, so the
+# M7 straps over the always-on rows of the south margin below it (the column
+# gap's clock buffers and tie cells) reach no M8 strap. The grid generator
+# then filled that gap by itself with two 0.5 um straps 60 nm apart, where
+# the kit asks 500 nm between straps 0.5 to 1.0 um wide. The margin gets its
+# own pair instead. At 1.0 um width its VDD strap lay 1.0 um below the mesh's
+# first VSS strap beside the rectangle and was cut back to the rectangle's
+# span, away from every M9 strap, so the pair is 0.8 um wide and 0.6 um apart.
+set flow(m8_margin_width) 0.8
+set flow(m8_margin_spacing) 0.6
+set flow(m8_margin_offset) 0.4
 set flow(m9_width) 2.0
 set flow(m9_spacing) 1.0
 set flow(m9_pitch) 10.0
@@ -74,6 +85,7 @@ set flow(signal_rc_layers) {M4 M5 M6 M7}
 set flow(place_density) 0.55
 set flow(max_fanout) 24
 set flow(port_buffer) BUFx3_ASAP7_75t_R
+set flow(link_hold_buffer) BUFx2_ASAP7_75t_R
 set flow(reach_buffer) BUFx12f_ASAP7_75t_L
 set flow(test_inputs) {scan_en scan_mode}
 set flow(test_wire_length) 120
