@@ -54,7 +54,8 @@ xprop: | $(CHECK_BUILD)
 # The chains are traced from scan_out back to scan_in. Each must stay in one clock domain, and the chains of a
 # domain must together hold every scan flop of it.
 # The lengths and polarities then set the shift simulation, which flushes 0011 and a walking one through
-# every chain with the kit's cell models. The top runs with the tile's final netlist in its instances.
+# every chain with the kit's cell models. The top runs with the tile's final netlist in its instances. A copy of
+# the tile's netlist with the first scan input tied low must then fail the trace.
 SCAN_BUILD := $(CHECK_BUILD)/scan
 SCAN_TILE_NETLIST := $(TILE_BUILD)/$(TILE_TOP).v
 SCAN_TOP_NETLIST := $(TOP_BUILD)/$(TOP_DESIGN).v
@@ -77,7 +78,12 @@ scan-sim: | $(CHECK_BUILD)
 	  tests/scan/cru_top_scan_tb.sv,cru_top_scan_tb,tests/scan,$(SCAN_BUILD)/cru_top.args) > $(SCAN_BUILD)/cru_top_shift.log 2>&1
 	grep -qx 'SHIFT PASS' $(SCAN_BUILD)/cru_top_shift.log
 	@grep -h '^SHIFT chain' $(SCAN_BUILD)/cru_tile_shift.log $(SCAN_BUILD)/cru_top_shift.log
-	@echo "scan-sim: every chain of cru_tile and cru_top shifted as traced"
+	awk '/\.SI\(/ && !cut { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } { print }' $(SCAN_TILE_NETLIST) \
+	  > $(SCAN_BUILD)/cru_tile_cut.v
+	status=0; $(SCAN_CHAINS) trace --netlist $(SCAN_BUILD)/cru_tile_cut.v --models $(SCAN_MODELS) --top $(TILE_TOP) \
+	  --plusargs $(SCAN_BUILD)/cru_tile_cut.args > $(SCAN_BUILD)/cru_tile_cut.txt || status=$$?; test $$status -eq 1
+	grep -q '^FAIL cru_tile: chain .*: broken after' $(SCAN_BUILD)/cru_tile_cut.txt
+	@echo "scan-sim: every chain of cru_tile and cru_top shifted as traced, and the tile with a cut chain failed as it must"
 
 # CONSTRAINTS BEFORE ROUTING
 # The tile is judged on its globally placed DEF and the top, which CI does not place, on its netlist with

@@ -9,7 +9,9 @@ include $(FLOW_COMMON_DIR)/asap7.mk
 endif
 
 PYTHON ?= python3
-FLOW_THREADS ?= 6
+# Synthesis and placement results depend on the thread count, so it is
+# fixed, and every recorded run used it.
+FLOW_THREADS ?= 8
 
 TILE_TOP := cru_tile
 TILE_BUILD ?= build/tile-flow

@@ -112,3 +112,37 @@ proc balance_clock {clock buffer tolerance rounds} {
   }
   error "balance: $clock not balanced within $rounds rounds"
 }
+
+# Delay buffers at the clock pin of every tile whose registers land more than
+# the tolerance before the mean arrival at the top's registers, which the port
+# budgets count from. A new buffer goes beside the one that drives the pin.
+proc land_tiles {clock buffer tolerance limit} {
+  set reference [mean_clock_arrival $clock]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  dict for {name members} [balance_groups $clock] {
+    if {[lindex $members 0] ne "tile"} {
+      continue
+    }
+    set pin [lindex $members 1]
+    set added 0
+    while {$reference - [group_arrival $clock $members] > $tolerance} {
+      if {$added == $limit} {
+        error "balance: $name still lands [format %.1f [expr {$reference - [group_arrival $clock $members]}]] ps early after $limit buffers"
+      }
+      set driver ""
+      foreach iterm [[[[$block findInst $name] findITerm $clock] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name land_$clock -net_name land_${clock}_net
+      incr added
+    }
+    puts [format "balance: %s %s lands %.1f ps from the mean arrival %.1f ps, %d buffers added" \
+      $name $clock [expr {[group_arrival $clock $members] - $reference}] $reference $added]
+  }
+}

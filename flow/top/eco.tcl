@@ -1,4 +1,6 @@
 source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_SETTINGS_DIR)/balance.tcl
 
 set from $::env(FLOW_ECO_FROM)
 set corner $::env(FLOW_CORNER)
@@ -28,6 +30,18 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# TILE CLOCK LANDING
+# The tree balanced the tiles on placement estimates. A tile whose registers
+# land before the top's on the routed wires costs its port links setup
+# margin, so at SS every tile that lands more than the tolerance early is
+# delayed at its clock pin before the repair. Tiles that land late are left
+# as they are: taking a balance buffer from them cost the east links 16 ps of
+# setup at SS in a trial layout.
+if {$corner eq "SS"} {
+  land_tiles core_clk $flow(balance_buffer) $flow(landing_tolerance) $flow(landing_buffers)
+}
+
 if {$corner eq "FF"} {
   repair_timing -hold -setup_margin $flow(fast_setup_margin) -hold_margin $flow(eco_hold_margin)
 } else {

@@ -4,9 +4,9 @@
 set modes [lindex $argv 0]
 set corners [lindex $argv 1]
 set folder [lindex $argv 2]
-set columns {setup_wns setup_tns hold_wns hold_tns collect_table_setup collect_table_hold}
+set columns {setup_wns setup_tns hold_wns hold_tns collect_table_setup collect_table_hold link_setup link_hold}
 
-set lines [list [format "%-11s %-6s %10s %12s %10s %12s %14s %14s" mode corner {*}$columns]]
+set lines [list [format "%-11s %-6s %10s %12s %10s %12s %14s %14s %10s %10s" mode corner {*}$columns]]
 set failed {}
 foreach mode $modes {
   foreach corner $corners {
@@ -34,7 +34,7 @@ foreach mode $modes {
         lappend failed "$mode $corner: $column $value ps"
       }
     }
-    lappend lines [format "%-11s %-6s %10s %12s %10s %12s %14s %14s" {*}$row]
+    lappend lines [format "%-11s %-6s %10s %12s %10s %12s %14s %14s %10s %10s" {*}$row]
   }
 }
 

@@ -55,6 +55,10 @@ if {[llength $collect] == 0 || [llength $tables] == 0} {
   error "flat_timing: the collect register or the tile tables are not found"
 }
 
+# Port links are the west and east edge inputs that each tile's first
+# registers take straight from the port.
+set links [get_ports {cred_* tx_valid* tx_vc* tx_replay* ack_*}]
+
 proc worst {args} {
   set path [lindex [find_timing_paths {*}$args -group_path_count 1] 0]
   if {$path eq ""} {
@@ -69,13 +73,17 @@ set figures [list \
   hold_wns [format %.1f [sta::worst_slack -min]] \
   hold_tns [format %.1f [sta::total_negative_slack -min]] \
   collect_table_setup [worst -path_delay max -from $collect -to $tables] \
-  collect_table_hold [worst -path_delay min -from $collect -to $tables]]
+  collect_table_hold [worst -path_delay min -from $collect -to $tables] \
+  link_setup [worst -path_delay max -from $links] \
+  link_hold [worst -path_delay min -from $links]]
 
 set paths [file rootname $report]_paths.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 report_checks -path_delay max -from $collect -to $tables -digits 1 >> $paths
 report_checks -path_delay min -from $collect -to $tables -digits 1 >> $paths
+report_checks -path_delay max -from $links -digits 1 >> $paths
+report_checks -path_delay min -from $links -digits 1 >> $paths
 
 set out [open $report w]
 puts $out "$mode $corner $figures"

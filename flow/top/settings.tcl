@@ -129,6 +129,8 @@ set flow(hold_margin) 15
 set flow(balance_buffer) BUFx4_ASAP7_75t_L
 set flow(balance_tolerance) 10
 set flow(balance_rounds) 12
+set flow(landing_tolerance) 10
+set flow(landing_buffers) 4
 # FF sessions see no SS setup, so hold repair there keeps a wide setup margin
 # at FF, where paths are about a third faster.
 set flow(fast_setup_margin) 300

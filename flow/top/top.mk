@@ -9,7 +9,9 @@ include $(TOP_COMMON_DIR)/asap7.mk
 endif
 
 PYTHON ?= python3
-TOP_THREADS ?= 4
+# Synthesis and placement results depend on the thread count, so it is
+# fixed, and every recorded run used it.
+TOP_THREADS ?= 8
 
 TOP_DESIGN := cru_top
 TOP_BUILD ?= build/top-flow
@@ -239,10 +241,10 @@ top_extract = $(1) FLOW_CORNER=$(3) FLOW_STAGE=$(2) FLOW_RCX=$(TOP_RCX) \
 top-eco: top-route
 	$(call top_extract,$(TOP_ENV),7_route,SS)
 	FLOW_CORNER=SS FLOW_ECO_FROM=7_route FLOW_ECO_TO=7_eco_slow \
-	$(call top_session,$(TOP_ENV),7_eco_slow,7_route,eco.tcl,$(TOP_BUILD)/7_eco_slow.odb $(TOP_BUILD)/7_eco_slow.def,$(TOP_BUILD)/7_route_SS.spef)
+	$(call top_session,$(TOP_ENV),7_eco_slow,7_route,eco.tcl,$(TOP_BUILD)/7_eco_slow.odb $(TOP_BUILD)/7_eco_slow.def,$(TOP_BUILD)/7_route_SS.spef $(TOP_FLOW_DIR)/balance.tcl)
 	$(call top_extract,$(TOP_FAST_ENV),7_eco_slow,FF)
 	FLOW_CORNER=FF FLOW_ECO_FROM=7_eco_slow FLOW_ECO_TO=7_eco \
-	$(call top_session,$(TOP_FAST_ENV),7_eco,7_eco_slow,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_eco_slow_FF.spef $(TOP_LIBS_FF))
+	$(call top_session,$(TOP_FAST_ENV),7_eco,7_eco_slow,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_eco_slow_FF.spef $(TOP_LIBS_FF) $(TOP_FLOW_DIR)/balance.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 # The final views are the ECO stage's, saved under the design's name.
