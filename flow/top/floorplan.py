@@ -121,11 +121,16 @@ def main():
     # SWITCHED RECTANGLE AND REGIONS
     column_east = [x + tile_width for x in column_x]
     row_north = [y + tile_height for y in row_y]
+    # The ring master's region leaves the strip's west side, as wide as the
+    # north margin, to other cells. No other cell may stand in a region, and
+    # across the whole strip it pushed the ring master's own logic, the north
+    # ports' buffers and repair buffers into the mouth of the north margin.
     switched = (column_x[0], row_y[0], column_east[1], row_north[1])
     regions = {
         "channel_gates": (column_east[0] - GATE_REACH, row_north[1], column_x[1] + GATE_REACH, row_y[2]),
         "top_logic": (column_x[1], row_y[2], column_east[1], row_north[2]),
-        "ring_master": (strip_west, row_north[5] - RING_MASTER_HEIGHT, notch_x - space, die_height - space),
+        "ring_master": (strip_west + north, row_north[5] - RING_MASTER_HEIGHT, notch_x - space,
+                        die_height - space),
     }
 
     # PIN EDGES

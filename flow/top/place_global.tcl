@@ -29,6 +29,82 @@ foreach tile $switched {
 }
 puts "place: $bare outputs of the switched tiles run bare to their clamps"
 
+# BROADCAST OVER COLUMN 0
+# A broadcast bit lands at the same place on every tile of column 0, so one
+# M7 trunk over the column serves them all. The column's loads of each bit get
+# their own buffer east of the column, beside each channel above the switched
+# rectangle in turn, before the first placement builds trees of its own. Those
+# had clustered the branches for tiles 4 to 7 along the top of the rectangle
+# and overfilled the channel above tile 4.
+set switched_top 0
+foreach tile $switched {
+  set switched_top [expr {max($switched_top, [[$tile getBBox] yMax])}]
+}
+set column_x ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ($column_x eq "" || [[$inst getBBox] xMin] < $column_x)} {
+    set column_x [[$inst getBBox] xMin]
+  }
+}
+set column {}
+foreach inst [$block getInsts] {
+  set outline [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$outline xMin] == $column_x} {
+    lappend column [list [$outline yMin] [$outline yMax] [$outline xMax]]
+  }
+}
+set column [lsort -integer -index 0 $column]
+set column_east [lindex $column 0 2]
+set channels {}
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+  if {[lindex $lower 1] >= $switched_top} {
+    lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+}
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set west {}
+  set east 0
+  set broadcast 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [$iterm getBBox]
+    if {[$pin xMax] > $column_east} {
+      incr east
+      continue
+    }
+    lappend west [$inst getName]/[[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] && [string match $flow(broadcast_pins) [[$iterm getMTerm] getName]]} {
+      incr broadcast
+      set along [$pin xMin]
+    }
+  }
+  if {$broadcast > 1 && $east > 0} {
+    lappend branches [list $along $west]
+  }
+}
+set index 0
+set dbu [$block getDbUnitsPerMicron]
+set broadcast_buffers {}
+foreach branch [lsort -integer -index 0 $branches] {
+  set x [expr {double($column_east) / $dbu + $flow(macro_halo)}]
+  set y [expr {double([lindex $channels [expr {$index % [llength $channels]}]]) / $dbu}]
+  set buffer [insert_buffer -buffer_cell $flow(reach_buffer) -load_pins [get_pins [lindex $branch 1]] \
+    -location [list $x $y] -buffer_name broadcast -net_name broadcast_net]
+  lappend broadcast_buffers [$block findInst [get_full_name $buffer]]
+  incr index
+}
+foreach buffer $broadcast_buffers {
+  $buffer setPlacementStatus FIRM
+}
+puts "place: [llength $broadcast_buffers] broadcast bits take a buffer for column 0, over [llength $channels] channels"
+
 # FIRST PLACEMENT
 # Only the top's own cells move. The tiles are fixed, and the channel's
 # clamps, the collect register, the sequencer and the ring master keep to
@@ -39,12 +115,9 @@ global_placement -timing_driven -density $flow(place_density)
 # Each clamp of a switched tile's output is set just outside the tile, across
 # the edge from its pin, so the bare wire to it stays short. A pin on a north
 # edge gets its clamp straight above the switched rectangle, which for tiles 5
-# and 6 is over tile 4 or 7. The clamps are then legalized and kept there.
+# and 6 is over tile 4 or 7. The clamps are then legalized and kept there,
+# together with the broadcast buffers.
 set halo [expr {round($flow(macro_halo) * [$block getDbUnitsPerMicron])}]
-set switched_top 0
-foreach tile $switched {
-  set switched_top [expr {max($switched_top, [[$tile getBBox] yMax])}]
-}
 set clamps {}
 foreach tile $switched {
   set outline [$tile getBBox]
@@ -76,9 +149,15 @@ foreach tile $switched {
     }
   }
 }
+foreach buffer $broadcast_buffers {
+  $buffer setPlacementStatus PLACED
+}
 detailed_placement
 foreach clamp [lsort -unique $clamps] {
   $clamp setPlacementStatus FIRM
+}
+foreach buffer $broadcast_buffers {
+  $buffer setPlacementStatus FIRM
 }
 puts "place: [llength [lsort -unique $clamps]] clamps set by their pins"
 

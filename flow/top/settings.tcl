@@ -87,6 +87,7 @@ set flow(max_fanout) 24
 set flow(port_buffer) BUFx3_ASAP7_75t_R
 set flow(link_hold_buffer) BUFx2_ASAP7_75t_R
 set flow(reach_buffer) BUFx12f_ASAP7_75t_L
+set flow(broadcast_pins) {cong_in*}
 set flow(test_inputs) {scan_en scan_mode}
 set flow(test_wire_length) 120
 # Repair aims 10 ps above zero, because extraction after detailed routing took
