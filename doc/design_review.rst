@@ -119,7 +119,7 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - The clock balance makes the top's insertion delay about 130 ps longer, which comes out of the chip's budget at the ports if the chip's tree does not allow for it.
      - B
      - The integration notes give the insertion delay, and the run records give the measured latency.
-     - ``doc/integration.rst``, section Clocks and resets.
+     - Top sign-off run, check ``clocks`` (insertion delay and skew at every corner), whose figures the integration notes give in section Clocks and resets.
    * - 22
      - With one chain per group the always-on core chain held 4 x 2,993 tile flops and 931 top flops, 12,903 in all, so one load took 129 us at 100 MHz. The specification now asks for no chain over 2,000 flops and for the chains of a group within 10% of each other.
      - A

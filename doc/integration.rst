@@ -73,10 +73,39 @@ Constraints
 
 Each level has one SDC per mode. ``func_swoff`` at the top holds the clamp, fence and bypass registers at 1 and the switched group's clock enables at 0 by case analysis on the sequencer's flop outputs. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
-The only timing exceptions are these, each with its reason above it in ``crossings.sdc``:
+The only timing exceptions are the crossings between the two unrelated clocks and the paths to and from the board's asynchronous power handshake. Each is a ``set_max_delay -ignore_clock_latency`` bound with a ``set_false_path -hold`` on the same paths, and each has its reason above it in its level's ``crossings.sdc``.
 
-- crossings between ``ring_clk`` and ``core_clk`` (held register fields, request and acknowledge of the register handshakes, bypass request, force and state, the group's ring clock enable and release, and each reset into the other clock's synchronizer), bounded to 1.0 ns with ``set_max_delay -ignore_clock_latency`` and no hold check. A reset port's bound counts one core period after its own input delay and the mean clock arrival that the delay counts from, so it also holds in ``shift``, where the tester's delay is 3 ns;
-- the sequencer's static enables to the board, ``pwr_sw_good`` into its synchronizer and ``pwr_sw_req`` out, bounded the same way.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Paths
+     - Bound
+     - Reason
+   * - tile
+     - Ring node's request and held command fields into ``core_clk``
+     - 1.0 ns
+     - The fields are held from before the request rises until the acknowledge returns, and the core side takes them two synchronizer stages after the request.
+   * - tile
+     - Configuration acknowledge, read data and error into ``ring_clk``
+     - 1.0 ns
+     - Held from the acknowledge until the request falls, and taken two synchronizer stages after the acknowledge.
+   * - top
+     - Ring master's request, held access fields and bypass state into ``core_clk``
+     - 1.0 ns
+     - As in the tile. The request and the bypass state enter only through synchronizers.
+   * - top
+     - ``ring_rst_n`` into the sequencer's reset synchronizer
+     - one core period after the port's input delay and the mean ``ring_clk`` arrival
+     - The sequencer sees the ring reset only through its synchronizer. The bound counts from the port's own input delay, so it also holds in ``shift``, where the tester's delay is 3 ns.
+   * - top
+     - Sequencer's acknowledge, read data and error, bypass request and force, the group's ring clock enable and ring release into ``ring_clk``, and the clamp enable through the clamps of tile 7's ring outputs
+     - 1.0 ns
+     - Held fields, or signals that enter ``ring_clk`` through synchronizers. The clamp enable switches only while the ring master is bypassed or is being forced into bypass, and the master then ignores those outputs.
+   * - top
+     - ``pwr_sw_good`` into its synchronizer, and the sequencer to ``pwr_sw_req``
+     - 1.0 ns
+     - The board's power handshake has no clock. Hold is not checked at an asynchronous input or an unclocked output.
 
 The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live.
 
@@ -131,7 +160,41 @@ Some registers are reached by more than one exception, so the list holds 6,076 r
 Scan
 ----
 
-The top has 18 chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``: 0 to 7 always-on ``core_clk`` (one core chain of tiles 0 to 3 each, then a share of the top's flops), 8 always-on ``ring_clk``, 9 to 16 switched ``core_clk`` (one core chain of tiles 4 to 7 each) and 17 switched ``ring_clk``. The longest holds 1,614 flops. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. ``make scan-sim`` traces every chain in the final netlists and shifts through it.
+The top has 18 chains, each within one power domain and one clock, with its own ``scan_in`` and ``scan_out``. Every core chain of a tile is a top chain of its own, the top's core flops are shared out over the ends of the always-on core chains, and the ring chains run through tiles 0 to 3 with the top's ring flops and through tiles 4 to 7. Synchronizer stages are not scanned. Flops have an inverting scan output, so each chain inverts at every flop. Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the longest load takes 16.1 us. ``make scan-sim`` traces every chain in the final netlists and shifts 0011 and a walking one through it. The lengths below are the traced ones of the signed-off build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Clock
+     - Contents
+     - Length
+     - Ports
+   * - 0 to 7
+     - ``PD_AON``
+     - ``core_clk``
+     - Chain ``2t + c`` is core chain ``c`` of tile ``t`` (tiles 0 to 3), then 116 or 117 of the top's core flops
+     - 1,612 to 1,614
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``PD_AON``
+     - ``ring_clk``
+     - Ring chains of tiles 0 to 3, then the top's ring flops
+     - 404
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9 to 16
+     - ``PD_SW``
+     - ``core_clk``
+     - Chain ``2t + c + 1`` is core chain ``c`` of tile ``t`` (tiles 4 to 7), through its clamp
+     - 1,496 and 1,497
+     - ``scan_in[16:9]``, ``scan_out[16:9]``
+   * - 17
+     - ``PD_SW``
+     - ``ring_clk``
+     - Ring chains of tiles 4 to 7, through the clamps
+     - 264
+     - ``scan_in[17]``, ``scan_out[17]``
 
 Clocks and resets
 -----------------

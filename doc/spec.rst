@@ -130,7 +130,7 @@ Every level is signed off in three modes. The case analysis of each mode is set 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are set by the switch around the unit. The top spends much of each cycle on wire: decisions of tile 5 travel about 300 um to the notch's west edge, port links of tiles 6 and 7 run along the east margin to the south edge, the switched tiles' outputs pass a clamp, and the resets fan out from the notch's inner corner to all eight tiles. We therefore split each budget unevenly. A tile output leaves a register beside its pin and must reach the pin within 200 ps of the clock, so the tile's output budget is 800 ps and the top keeps 300 ps of its own 500 ps. A tile input keeps the top's budget plus 100 ps for the run from the top pin, except the reset, which gets 250 ps. The top's flat timing checks the split on the routed design. Port budgets count from the mean clock arrival at the registers, so the top's clock tree lines the tiles' registers up with its own: delay buffers go in front of each tile clock pin and each leaf group of top registers until every group lies within about 10 ps of the latest at SS, a tile counted to its registers through its view's clock tree path (about 170 ps for ``core_clk``).
+The top's budgets are set by the switch around the unit. The top spends much of each cycle on wire: decisions of tile 5 travel about 300 um to the notch's west edge, port links of tiles 6 and 7 run along the east margin to the south edge, the switched tiles' outputs pass a clamp, and the resets fan out from the notch's inner corner to all eight tiles. We therefore split each budget unevenly. A tile output leaves a register beside its pin and must reach the pin within 200 ps of the clock, so the tile's output budget is 800 ps and the top keeps 300 ps of its own 500 ps. A tile input keeps the top's budget plus 100 ps for the run from the top pin, except the reset, which gets 250 ps. The top's flat timing checks the split on the routed design. Port budgets count from the mean clock arrival at the registers, so the top's clock tree lines the tiles' registers up with its own: delay buffers go in front of each tile clock pin and each leaf group of top registers until every group lies within about 10 ps of the latest at SS, a tile counted to its registers through its view's clock tree path (about 170 ps for ``core_clk``). The balance works on placement estimates, so the ECO at SS measures each tile again on the extracted wires and delays any tile whose registers land more than 10 ps before the mean arrival. Tiles that land late are left as they are, and the port links on the west edge, whose wires are only about 12 um long, each take a fixed BUFx2 behind their port buffer so that their hold at FF does not rest on how late tiles 0 to 3 land.
 
 Decisions do not fit this split. In the top flow's run through clock tree synthesis, a decision of tile 5 (``u_tile5`` to ``dec_cand[138]``) left the tile about 234 ps after the mean clock arrival and took 409 ps over about 300 um of buffered wire to the notch edge, where the split leaves about 250 ps (slack -159.4 ps at SS). Decisions therefore pass the top's decision register. The run from a tile to that register is a whole core cycle inside the top, and the top's 500 ps output budget applies from the register to the notch pins.
 
@@ -321,7 +321,7 @@ The top places tiles in slots of one tile plus a 10 um channel, in two columns o
      - y = 237 um (channel 229 to 239)
      - y = 255.4 um
 
-Column 0 sends its port links straight out of the west edge. Tiles 6 and 7 are mirrored so that their port links face the east margin, which carries their wires to the south edge. At 4 candidates that is 1,200 wires on 2,248 vertical tracks of M3, M5 and M7 in a 35 um margin, 53% used. With 6 candidates it is 1,488 wires, which filled 70% of the 35 um margin and left routing errors at the south pin block in a trial route, so the east margin is 49 um. Channels came out at 11.5 um between the columns and 11.6 um between rows, under the 12 um limit. Decisions of column 0 leave the north edges into the row channels and reach the notch's west edge, with M7 over column 0 as the vertical route. Tiles 6 and 7 send their decisions north through the top-logic slot to the notch's south edge. The broadcast trunk runs on M7 over column 0, and the ring master sits at the north end of the strip, next to the ring pins.
+Column 0 sends its port links straight out of the west edge. Tiles 6 and 7 are mirrored so that their port links face the east margin, which carries their wires to the south edge. At 4 candidates that is 1,200 wires on 2,248 vertical tracks of M3, M5 and M7 in a 35 um margin, 53% used. With 6 candidates it is 1,488 wires, which filled 70% of the 35 um margin and left routing errors at the south pin block in a trial route, so the east margin is 49 um. Channels came out at 11.5 um between the columns and 11.6 um between rows, under the 12 um limit. Decisions of column 0 leave the north edges into the row channels and reach the notch's west edge, with M7 over column 0 as the vertical route. Tiles 6 and 7 send their decisions north through the top-logic slot to the notch's south edge. The broadcast trunk runs on M7 over column 0. Each broadcast bit's loads in column 0 hang from a buffer of their own just east of the column, placed in the four channels above the switched rectangle in turn, because trees built by placement alone ran every bit's branch for tiles 4 to 7 through the channel above tile 4 and overflowed it. The ring master sits at the north end of the strip, next to the ring pins. Its placement region leaves the strip's west side, as wide as the north margin, to other cells, so that the cells of the north margin's exit are not pushed into the margin.
 
 The switched group is one rectangle (rows 0 and 1 of both columns), so VDD_SW straps and bumps cover only those tiles. Every top row is on VDD, and no top cell is placed inside the rectangle (the channel between rows 0 and 1 is blocked). The clamps for decisions, congestion, ring and scan outputs sit in the channel between rows 1 and 2, where the die narrows, reached over tiles 4 and 7 on M7 from tiles 5 and 6. The clamps for port-link outputs sit in the west margin (tiles 4 and 5) and the east margin (tiles 6 and 7). Every clamp stands just outside its tile, across the edge from its pin, and the wire from the pin to it carries no buffer, because a buffer there would sit on VDD with a floating input while VDD_SW is off.
 
@@ -392,7 +392,7 @@ Scan flops replace every flop except the synchronizer stages. A chain stays in o
 
 A tile has three chains, stitched in the layout by location. Its 2,993 ``core_clk`` flops are cut at the median x into a west half (chain 0) and an east half (chain 1), whose lengths differ by at most one, and chain 2 holds the 66 ``ring_clk`` flops. Each half is ordered in a snake over bands of its area.
 
-The top has 18 chains. Each core chain of a tile is a top chain of its own. The top's 931 ``core_clk`` flops are shared out evenly over the ends of the eight core chains of tiles 0 to 3, nearest tile pin first, and its 139 ``ring_clk`` flops follow tile 3's ring chain. The ring chains of tiles 4 to 7 are joined through their clamps. The lengths below are those of the stitch in the layout.
+The top has 18 chains. Each core chain of a tile is a top chain of its own. The top's 931 ``core_clk`` flops are shared out evenly over the ends of the eight core chains of tiles 0 to 3, nearest tile pin first, and its 140 ``ring_clk`` flops follow tile 3's ring chain. The ring chains of tiles 4 to 7 are joined through their clamps. The lengths below are those of the stitch in the layout.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ The top has 18 chains. Each core chain of a tile is a top chain of its own. The 
      - ``PD_AON``
      - ``ring_clk``
      - Ring chains of tiles 0 to 3, then the top's ring flops
-     - 403
+     - 404
    * - 9 to 16
      - ``PD_SW``
      - ``core_clk``
