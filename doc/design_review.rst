@@ -104,7 +104,7 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - The notch came out at 44.99% of the width, 16 nm short of the allocator's 45%, because its edge was rounded to the nearest site.
      - B
      - The notch edges round outward to the site and row grid.
-     - Floorplan report and floorplan check item ``notch`` (45.01% and 50.00%).
+     - Floorplan report and floorplan check item ``notch`` (45.00% and 50.00% in the closing run).
    * - 19
      - The joint reset is seen through synchronizers. A core reset that starts within 2 to 3 core cycles after a ring reset ends still looks joint and resets the power state, and a core reset shorter than a ring period can pass unseen on the ring side.
      - B

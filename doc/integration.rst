@@ -46,7 +46,7 @@ The written SDC has every query resolved to the final netlist's objects. At the 
 
 The Liberty views of both levels are written from the functional constraints without port drivers (``views.sdc``), because a driver in the view adds its delay to every arc and hides hold at the next level up. Each corner's view is written with that corner alone loaded and reads that corner's SPEF. A view leaves out the exceptions that name an end point, so the top's view checks ``core_rst_n`` and ``ring_rst_n`` against both clocks, setup and hold, which is tighter than their bounds in ``crossings.sdc``. The chip's own timing of the top must read those exceptions.
 
-The top's abstract is the bounding box of the L-shaped die (291.276 x 510.840 um). M1 to M7 are blocked over the L alone, and the notch (131.112 x 255.420 um at the north-east corner) is free on every layer. The kit's technology LEF has no overlap layer, so the notch is carried by the obstructions alone, and the chip's placer must be allowed to place the allocator inside the top's bounding box there. Every signal pin sits on its edge and layer as in the DEF. VDD, VDD_SW and VSS are pins made of their M8 and M9 straps, with VDD_SW only over tiles 4 to 7. Rails, lower straps and vias are left out, because the chip joins the grid on M8 and M9 only.
+The top's abstract is the bounding box of the L-shaped die (290.520 x 509.220 um). M1 to M7 are blocked over the L alone, and the notch (130.734 x 254.610 um at the north-east corner) is free on every layer. The kit's technology LEF has no overlap layer, so the notch is carried by the obstructions alone, and the chip's placer must be allowed to place the allocator inside the top's bounding box there. Every signal pin sits on its edge and layer as in the DEF. VDD, VDD_SW and VSS are pins made of their M8 and M9 straps, with VDD_SW only over tiles 4 to 7. Rails, lower straps and vias are left out, because the chip joins the grid on M8 and M9 only.
 
 ``make handoff`` holds every view to these checks, and ``make handoff-cases`` shows that each check fails on a good view with one deliberate edit.
 
@@ -66,7 +66,7 @@ The top's abstract is the bounding box of the L-shaped die (291.276 x 510.840 um
      - Every exception of both levels is read in some mode, its objects exist, and it reaches at least one capture point
      - ``tests/cases/capture_mask_unmatched.sdc``, whose two exceptions name no register and no path
 
-In the hand-off build of commit <lead fills in>, both abstracts passed with 1,088 tile pins and 6,689 top pins, and the top's supply pins held 97 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,088 ports with 1,085 timed (2,178 arc sets) and the top's 6,689 with 6,685 timed (13,383 arc sets) at each corner.
+In the hand-off build of the closing run (commit 6ab4346), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner.
 
 Constraints
 -----------
@@ -122,7 +122,7 @@ The capture rule for at-speed patterns (launch off capture) is:
 
 ``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
 
-Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the hand-off build of commit <lead fills in>.
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the hand-off build of the closing run (commit 6ab4346).
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +142,17 @@ Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so 
    * - top ``crossings.sdc`` lines 9 and 10
      - sequencer to ``pwr_sw_req``
      - 1 port
-   * - top ``crossings.sdc`` lines 27 and 28
+   * - top ``crossings.sdc`` lines 26 and 27
      - ring master's request, held fields and bypass state into ``core_clk``
      - 69 registers
-   * - top ``crossings.sdc`` lines 29 and 30
+   * - top ``crossings.sdc`` lines 28 and 29
      - ``ring_rst_n`` into ``core_clk``
      - 1 register
-   * - top ``crossings.sdc`` lines 39 and 40
+   * - top ``crossings.sdc`` lines 38 and 39
      - sequencer's acknowledge, read data, bypass, clamp, clock enable and release into ``ring_clk``
-     - 260 registers and 1 port (``scan_out[3]``, which the clamp enable reaches through the clamp of the switched ring chain's scan output)
-   * - top ``crossings.sdc`` lines 41 and 42
-     - ``core_rst_n`` into ``ring_clk``
-     - 1 register
+     - 260 registers and 1 port (``scan_out[17]``, which the clamp enable reaches through the clamp of the switched ring chain's scan output)
 
-Some registers are reached by more than one exception, so the list holds 6,076 registers and 2 ports in all. Of the registers, 3,048 are reached in ``func`` alone: those of tiles 4 to 7 and the ring master's receive registers behind tile 7's clamps. ``func_swoff`` stops the group's clocks and holds its clamps, and in ``shift`` the timer leaves the registers behind the group's clock gates unclocked, because their test enable is held at 1.
+Some registers are reached by more than one exception, so the list holds 6,075 registers and 2 ports in all. Of the registers, 3,048 are reached in ``func`` alone: those of tiles 4 to 7 and the ring master's receive registers behind tile 7's clamps. ``func_swoff`` stops the group's clocks and holds its clamps, and in ``shift`` the timer leaves the registers behind the group's clock gates unclocked, because their test enable is held at 1.
 
 Scan
 ----

@@ -236,7 +236,7 @@ The tile is a landscape rectangle of 1.5:1 on M1 to M6. The utilization target o
      - 7,392 um²
      - 105 x 70 um
 
-With six candidates the synthesized area is 3,226 um². Scan, repair and the clock tree added 13%, and the routed tile is 109.35 x 72.90 um at 52.1% (the tile's sign-off run). The estimates below are kept to show how the sizes scale.
+With six candidates the synthesized area is 3,206 um² (24,035 cells at the flow's fixed 8 threads). The outline script allows 13% for scan, repair and the clock tree, which gives 108.97 x 72.63 um, and the routed tile fills 51.2% of its core (the closing sign-off run, ``runs/closure.rst``). The first routed tile, at 3,226 um² synthesized, was 109.35 x 72.90 um at 52.1%. The estimates below are kept to show how the sizes scale.
 
 Pins
 ~~~~
@@ -295,31 +295,31 @@ The top places tiles in slots of one tile plus a 10 um channel, in two columns o
    * - Figure
      - 95 x 63 um tile
      - 102 x 68 um tile
-     - Built, 109.35 x 72.90 um tile
+     - Built, 108.97 x 72.63 um tile
    * - Margins (west, south, east, north)
      - 5, 5, 35, 10 um
      - 5, 5, 35, 10 um
-     - 12.0, 5.1, 49.0, 10.3 um
+     - 12.0, 5.2, 49.0, 10.2 um
    * - Die width: west margin + 2 tiles + channel + east margin
      - 240 um
      - 254 um
-     - 291.3 um
+     - 290.5 um
    * - Die height: 5 + 6 tiles + 5 channels + 10
      - 443 um
      - 473 um
-     - 510.8 um
+     - 509.2 um
    * - Notch (45% of the width, 50% of the height)
      - 108 x 221 um
      - 114 x 237 um
-     - 131.1 x 255.4 um (45.01%, 50.00%)
+     - 130.7 x 254.6 um (45.00%, 50.00%)
    * - West leg: column 0 and a strip along the notch
      - 132 um (strip 32 um)
      - 140 um (strip 33 um)
-     - 160.2 um (strip 38.8 um)
+     - 159.8 um (strip 38.8 um)
    * - Notch south edge, in the channel between rows 2 and 3
      - y = 221 um (channel 214 to 224)
      - y = 237 um (channel 229 to 239)
-     - y = 255.4 um
+     - y = 254.6 um
 
 Column 0 sends its port links straight out of the west edge. Tiles 6 and 7 are mirrored so that their port links face the east margin, which carries their wires to the south edge. At 4 candidates that is 1,200 wires on 2,248 vertical tracks of M3, M5 and M7 in a 35 um margin, 53% used. With 6 candidates it is 1,488 wires, which filled 70% of the 35 um margin and left routing errors at the south pin block in a trial route, so the east margin is 49 um. Channels came out at 11.5 um between the columns and 11.6 um between rows, under the 12 um limit. Decisions of column 0 leave the north edges into the row channels and reach the notch's west edge, with M7 over column 0 as the vertical route. Tiles 6 and 7 send their decisions north through the top-logic slot to the notch's south edge. The broadcast trunk runs on M7 over column 0. Each broadcast bit's loads in column 0 hang from a buffer of their own just east of the column, placed in the four channels above the switched rectangle in turn, because trees built by placement alone ran every bit's branch for tiles 4 to 7 through the channel above tile 4 and overflowed it. The ring master sits at the north end of the strip, next to the ring pins. Its placement region leaves the strip's west side, as wide as the north margin, to other cells, so that the cells of the north margin's exit are not pushed into the margin.
 
