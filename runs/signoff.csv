@@ -2,16 +2,33 @@ name,figure,value
 cru_tile,bench_credit_updates_per_port_cycle,1
 cru_tile,bench_decision_latency_cycles,3
 cru_tile,bench_decisions_per_port_cycle,1
-cru_tile,cell_area_um2,3920.33
-cru_tile,core_area_um2,7582.62
-cru_tile,die_area_um2,7971.61
+cru_tile,cell_area_um2,3823.27
+cru_tile,core_area_um2,7527.04
+cru_tile,die_area_um2,7914.64
 cru_tile,excepted_endpoints,4380
 cru_tile,exceptions,6
-cru_tile,hold_slack_ns,0.009592
+cru_tile,hold_slack_ns,0.010029
 cru_tile,max_delays_ns,1
 cru_tile,period_ns,1
-cru_tile,power_mw,9.26204
-cru_tile,setup_slack_ns,0.014777
-cru_tile,synth_cells,24865
-cru_tile,timed_endpoints,19194
-cru_tile,wire_length_um,222731
+cru_tile,power_mw,8.91286
+cru_tile,setup_slack_ns,0.013403
+cru_tile,synth_cells,24035
+cru_tile,timed_endpoints,19197
+cru_tile,wire_length_um,208592
+cru_top,bench_congestion_latency_cycles,6
+cru_top,bench_credit_updates_per_port_cycle,1
+cru_top,bench_decision_latency_cycles,4
+cru_top,bench_decisions_per_port_cycle,1
+cru_top,cell_area_um2,2796.5
+cru_top,core_area_um2,147076
+cru_top,die_area_um2,147939
+cru_top,excepted_endpoints,836
+cru_top,exceptions,14
+cru_top,hold_slack_ns,0.01097
+cru_top,max_delays_ns,15.951
+cru_top,period_ns,1
+cru_top,power_mw,76.8274
+cru_top,setup_slack_ns,0.018133
+cru_top,synth_cells,4254
+cru_top,timed_endpoints,27306
+cru_top,wire_length_um,628299
