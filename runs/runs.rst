@@ -116,3 +116,47 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 2,260 top cells, 63,773 tiles
      - ``top-signoff.rst``
+   * - trial 1
+     - 7658b8f
+     - both
+     - GDS, whole sign-off of both levels, flat timing
+     - +7.3 (flow)
+     - 0
+     - +4.9 (FF, flow)
+     - 251 tracks
+     - 0
+     - 3,823.3 tile
+     - ``closure.rst``
+   * - trial 2
+     - b51d34e
+     - top
+     - GDS, flat timing in func
+     - +9.0 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 153 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - trial 3
+     - b51d34e
+     - top
+     - GDS
+     - -6.9 (flow)
+     - -18.4
+     - +5.0 (FF, flow)
+     - 153 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - closing run
+     - 6ab4346
+     - both
+     - GDS, recorded whole sign-off of both levels, release runs, own scripts, hand-off views
+     - +13.4 tile, +18.1 top
+     - 0
+     - +10.0 tile, +11.0 top (FF)
+     - 0
+     - 0
+     - 3,823.3 tile
+     - ``closure.rst``
