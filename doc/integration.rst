@@ -196,7 +196,41 @@ The top has 18 chains, each within one power domain and one clock, with its own 
 Clocks and resets
 -----------------
 
-Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest. The mean clock arrival at the top's registers is therefore 0.32 ns at SS, 0.24 ns at TT and 0.20 ns at FF on ``core_clk`` (0.23, 0.17 and 0.14 ns on ``ring_clk``), with 44 ps of skew, figures that the chip's clock tree must allow for at the ports (``runs/top-signoff.rst``).
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the closing run (``runs/closure.rst``, commit 6ab4346).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the port registers
+     - Port skew (latest or earliest register from the mean)
+   * - ``core_clk``
+     - SS
+     - 376 ps
+     - 25 ps
+   * - ``core_clk``
+     - TT
+     - 283 ps
+     - 15 ps
+   * - ``core_clk``
+     - FF
+     - 231 ps
+     - 12 ps
+   * - ``ring_clk``
+     - SS
+     - 276 ps
+     - 2 ps
+   * - ``ring_clk``
+     - TT
+     - 209 ps
+     - 2 ps
+   * - ``ring_clk``
+     - FF
+     - 170 ps
+     - 3 ps
+
+The skew over all the top's clock pins is 36 ps at SS and the worst clock slew 30 ps at TT. Inside the tile the registers are clocked 156 ps (SS), 117 ps (TT) and 95 ps (FF) after its ``core_clk`` pin on average.
 
 Both resets are synchronous and timed as ordinary inputs. A joint power-on reset must hold ``core_rst_n`` and ``ring_rst_n`` low together for at least 12 ns, and a reset of one domain alone must start at least 4 core cycles after the other domain's reset ends (interface specification, section Resets of one domain alone).
 
@@ -277,7 +311,7 @@ IR drop
 
 The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make ir-budget`` sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
 
-The figures below are from the clean-checkout sign-off runs (``runs/top-signoff.rst``), with the tile at commit 918359c and the top at commit 655c096.
+The figures below are from the closing run (``runs/closure.rst``, commit 6ab4346).
 
 .. list-table::
    :header-rows: 1
@@ -290,33 +324,33 @@ The figures below are from the clean-checkout sign-off runs (``runs/top-signoff.
      - Limit (%)
      - Result
    * - VDD
-     - 0.335
-     - 1.003
-     - 1.339
-     - 1.673
+     - 0.376
+     - 1.626
+     - 2.002
+     - 2.503
      - 3.0
      - met
    * - VDD_SW
-     - 0.335
-     - 1.349
-     - 1.684
-     - 2.106
+     - 0.376
+     - 1.459
+     - 1.835
+     - 2.294
      - 3.0
      - met
    * - VDD with VDD_SW off
-     - 0.335
-     - 1.017
-     - 1.352
-     - 1.690
+     - 0.376
+     - 1.564
+     - 1.940
+     - 2.425
      - 3.0
      - met
    * - VSS
-     - 0.260
-     - 2.074
-     - 2.333
-     - 2.917
+     - 0.406
+     - 1.121
+     - 1.527
+     - 1.909
      - 3.0
-     - met, but the top is over its 1.8% share
+     - met
 
 Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``), each with its worst point marked and the run that made it in its title. Each map is the full-load solve's drop times 1.25. In the top's maps every tile is drawn at the drop of its supply node, and the drop inside the tile, shown in the tile's own maps, adds to it.
 
@@ -325,18 +359,24 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
 
    * - Map
      - Rail
+     - Worst point at 1.25 x full load
    * - ``ir_top_vdd.png``
      - VDD at the top
+     - 12.80 mV (2.03%) at the west edge's row ends near (0.6, 20.8) um, beside tile 5's port links
    * - ``ir_top_vdd_sw.png``
      - VDD_SW at the top
+     - 11.49 mV (1.82%) at the supply pins of tile 4
    * - ``ir_top_vss.png``
      - VSS at the top
+     - 8.83 mV (1.40%) at the supply pins of tile 0
    * - ``ir_top_vdd_sw_off.png``
      - VDD at the top with VDD_SW off
+     - 12.32 mV (1.96%) at a hold buffer near (11.2, 22.9) um
    * - ``ir_tile_vdd.png``, ``ir_tile_vss.png``
      - VDD and VSS in the tile
+     - 2.96 mV (0.47%) at a clock buffer and 3.20 mV (0.51%) at the north edge near (21, 69) um
 
 Known limits of this release
 ----------------------------
 
-The tile is signed off. The top is not: its last whole sign-off run failed only the IR check, where VSS missed the top's share of the limit, and the M7 straps moved since then pass the power and IR checks but have not had a whole run. The open items are listed in the README and in ``signoff/pending``.
+Both levels give SIGNOFF PASS in all three modes, recorded and in the release run. The project's own flat timing across the hierarchy misses setup at SS by 0.9 ps on one east port link into tile 7 (``runs/closure.rst``), where sign-off passes with at least +18.1 ps, so the chip's own flat timing of the top should expect the east links of tiles 6 and 7 to be its tightest paths. Hold on the port links at FF is +14.3 ps at worst in flat timing. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.

@@ -4,62 +4,74 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-The design is **not signed off**. In the last `make signoff` on a clean checkout (`runs/top-signoff.rst`, commit 655c096) the tile gives SIGNOFF PASS, and the top passes 28 checks, setup and hold in every mode and corner, DRC and LVS included, but fails the IR check on VSS (2.07% against the top's 1.8% share) and has no recorded row yet. The flow has since moved the M7 straps that caused that drop, and a layout of the current flow meets all three rails in sign-off's power and IR checks (VSS 1.12%), but its whole sign-off run has not been made. What is closed and what is open is listed below.
+Release 1.0 is commit 6ab4346. Both levels give **SIGNOFF PASS** in all three modes in one `make signoff` from a clean checkout, with their figures recorded in `runs/signoff.csv`, and again in `signoff run --release` (`runs/closure.rst`). One of the project's own checks in that run is open: flat timing across the hierarchy misses setup at SS by 0.9 ps on one east port link into tile 7, a path that sign-off, timing the tile through its Liberty view, passes with at least 18.1 ps. The closure that the project set itself, every own script passing in the same run, is therefore not complete. What is closed and what is open is listed below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. All figures come from the whole sign-off runs and own scripts of `runs/top-signoff.rst` (tile at commit 918359c, top at commit 655c096).
+Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Every figure comes from the closing run (`runs/closure.rst`): one `make signoff` on a clean checkout of commit 6ab4346, with both flows at 8 threads, which ran the recorded sign-off of both levels and the project's own scripts, followed by `signoff run --release` of both levels and `make handoff` on the same build.
 
 | Target (the specification's) | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +14.8 ps, met | +12.3 ps, met | sign-off `slack` |
-| Ring clock, setup at SS | 250 MHz, 120 ps uncertainty | met | met | sign-off `slack` |
-| Hold at SS and FF | 8 ps uncertainty | +9.6 ps (FF), met | +9.8 ps (FF), met | sign-off `slack` |
-| Modes | `func`, `func_swoff`, `shift` | all three met | all three met (setup +12.3, +60.7, +282.8 ps) | sign-off `slack` |
-| Flat timing across the hierarchy | every mode, SS and FF | | met: setup +5.5 ps (func, SS), hold +10.1 ps (FF), collect to tables +174.1 / +77.8 ps | `make top-flat-timing` |
-| Decisions per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
-| Credit updates per port per cycle | at least 1.0 | 1.0 | 1.0 | bench `workload` |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +13.4 ps, met | +18.1 ps, met | sign-off `slack` |
+| Ring clock, setup at SS | 250 MHz, asynchronous, 120 ps uncertainty | met | met | sign-off `slack` |
+| Scan shift | 100 MHz, both clocks | +129.3 ps, met | +254.8 ps, met | sign-off `slack`, mode `shift` |
+| Hold at SS and FF | 8 ps uncertainty | +10.0 ps (FF), met | +11.0 ps (FF), met | sign-off `slack` |
+| Modes | `func`, `func_swoff`, `shift` | all three met | all three met | sign-off `slack` |
+| Flat timing across the hierarchy | every mode at SS and FF | | **missed by 0.9 ps**: setup -0.9 ps in `func` at SS (east link `ack_seq[456]` into tile 7), +28.2 and +109.7 ps in `func_swoff` and `shift`; hold +10.1 ps at FF; collect to tables +150.4 / +69.9 ps | `make top-flat-timing` |
+| Hold on the port links, flat at FF | the closure's aim of 10 ps | | +14.3 ps (`ack_seq[196]` into tile 3), met | `make top-flat-timing` |
+| Input delays | requests 400 ps, credit returns and ACK/NAK 450 ps | tile budgets 500 and 550 ps | met | constraints, sign-off `slack` |
+| Output delays | decisions 500 ps, ring 1.6 ns | tile budget 800 ps | met | constraints, sign-off `slack` |
+| Decisions per port per cycle | 1.0 | 1.0 | 1.0 | bench `workload` |
+| Credit updates per port per cycle | 1.0 | 1.0 | 1.0 | bench `workload` |
 | Request latency to the allocator | at most 4 cycles | 3 | 4 | bench `workload` |
 | Congestion latency to the allocator | at most 6 cycles | | 6 | top bench `workload` |
-| Tile outline | rectangle, 1:1.5 | 109.35 x 72.90 um (1.500) | | sign-off figures |
-| Tile utilization, routed | 52% | 52.1% | | sign-off figures |
-| Tile layers | M1 to M6 | M2 to M6 used | | sign-off figures |
-| SLVT share of tile cells | at most 28% | 10.6% | | `runs/tile-route.rst` |
-| Notch | 45% of width, 50% of height | | 45.01%, 50.00% (131.1 x 255.4 um of 291.3 x 510.8 um) | floorplan check |
-| Channels between tiles | at most 12 um | | 11.5 um columns, 11.6 um rows (widest 11.77 um) | floorplan check |
+| Tile outline | rectangle, 1:1.5; area goal 7,800 to 8,150 um2 | 108.97 x 72.63 um (1.500), 7,914.6 um2 | | sign-off `goals` |
+| Tile utilization, routed | 52% | 51.2% | | sign-off figures |
+| Tile layers | M1 to M6 | M2 to M6 used | | sign-off `routing` |
+| SLVT share of tile cells | at most 28% | 11.4% | | flow's final report |
+| Notch | 45% of width, 50% of height | | 45.00%, 50.00% (130.7 x 254.6 um of 290.5 x 509.2 um) | floorplan check |
+| Channels between tiles | at most 12 um | | 11.5 um columns, 11.7 um rows (widest 11.66 um) | floorplan check |
 | Top routing | signal to M7, M8 and M9 power | | M2 to M7 signal, M8 and M9 supply only | sign-off `routing` |
-| Static IR drop at full load | tile 0.6%, top 1.8% | 0.34%, met | VDD 1.00%, VDD_SW 1.35%, VSS **2.07%**; with the M7 straps moved (power and IR checks only): 1.38%, 1.50%, 1.12% | sign-off `ir` |
-| IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 1.67%, VDD_SW 2.11%, VSS 2.92%, met | `make ir-budget` |
-| VDD with VDD_SW off | 3% at 1.25x | | 1.02% of the top (1.69% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
-| Cells at synthesis | tile about 26,000, top about 10,000 | 24,865 with `CANDIDATES` = 6 | 4,252 of the top's own; 203,098 in all levels | sign-off `size`, `levels` |
-| Power at SS, full-load workload | | 9.26 mW | 78.9 mW with the tiles | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF FAIL**: `ir` (VSS), `record` open | `runs/top-signoff.rst` |
+| Pin edges | port links south and west, decisions on the notch edges, ring north of the west leg | west (port links) and north | as specified | floorplan check |
+| Bumps | 50 um array, VDD_SW only over tiles 4 to 7 | | as specified | `signoff/cru_top.sources.toml`, floorplan check |
+| Static IR drop at full load | the project's shares: tile 0.6%, top 1.8% | 0.41%, met | VDD 1.63%, VDD_SW 1.46%, VSS 1.12%, met | sign-off `ir` |
+| IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 2.50%, VDD_SW 2.29%, VSS 1.91%, met | `make ir-budget` |
+| VDD with VDD_SW off | 3% at 1.25 times full load | | 1.56% of the top (2.43% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
+| Scan chains | at most 2,000 flops, a group within 10% | 1,496, 1,497 and 66 | 18 chains: 1,612 to 1,614 (always-on core), 404, 1,496 and 1,497 (switched core), 264 | floorplan check, `make scan-sim` |
+| Global routing before detailed routing | no overflow | 0 | 0 | flow logs |
+| Cells | tile about 26,000, top about 2,700 (first estimated 10,000) | 24,035 with `CANDIDATES` = 6 | 4,252 of the top's own; 196,452 in all levels | sign-off `size`, `levels` |
+| Placed instances of the whole design | about 218,000 | 28,773 | 27,298 of the top's own; 257,482 in all | sign-off `placed_cells` |
+| Power at SS, full-load workload | | 8.91 mW | 76.8 mW with the tiles | sign-off `power` |
+| Sign-off | SIGNOFF PASS at every level in all three modes | **SIGNOFF PASS**, and with `--release` | **SIGNOFF PASS**, and with `--release` | `runs/closure.rst` |
+
+The tile synthesizes to 24,035 cells with `CANDIDATES` = 6, against the estimate of about 26,000. The top's own logic synthesizes to 4,252 cells (sign-off's count, buffers and ties aside), 58% over its corrected estimate of about 2,700 and under the first estimate of 10,000. The specification's cell limits of 52,000 and 20,000 are ceilings at twice each estimate, because synthesis settings alone move a count by half. Placed, with the buffers of repair, hold, scan and the clock trees but without taps, fill and decap, a tile holds 28,773 instances and the top 27,298 of its own, 257,482 in the whole design, 18% over the specification's 218,000.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and review record (`doc/`), with the retry protocol model-checked in Murphi before the tracker's RTL, and a second review of the top's decision register, clock balance, port buffers and reset bounds (review rows 16 to 21).
-- Full RTL with `CANDIDATES` = 6, chosen from the first synthesis (`runs/tile-sizing.rst`), and both self-checking benches: every run passes, every drawn mutant of both levels is caught, and line and branch coverage is 100% at both levels, which CI checks against the 90% bar.
-- RTL freeze at commit 5f64efd (the top's decision register). Later RTL changes need a reason from a report, a review or a failing test.
-- The tile, from RTL to GDS and hand-off views (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist, SPEF), with SIGNOFF PASS in all three modes.
-- The top, from RTL to GDS with the tile merged: L-shaped die with the notch at 45% and 50%, channels under 12 um, no top cell inside the switched rectangle, a buffer at every switching port, bare wires from the switched tiles to their clamps, the tiles' clocks balanced against the top's, a widened M8 and M9 mesh, and ECO stages on the extracted routed wires. Its whole sign-off run passes 28 checks, among them equivalence, the RTL comparison, crossings, the grid, clocks, electrical rules, slack in every mode and corner, DRC, LVS, routing, power, gate-level simulation, mutants, coverage and levels.
-- The IR targets of the specification: each rail's drop at 1.25 times full load, summed over both levels, and VDD with VDD_SW off, are within 3% (`make ir-budget`). The IR maps for VDD and VDD_SW are in `doc/`.
-- Own checks: the floorplan and scan target check (`scripts/check_floorplan.py`, which also holds every output of tiles 4 to 7 to reach its clamp with no repeater between), the four-state reset check (`make xprop`), the scan shift simulation of every chain (`make scan-sim`), flat timing across the hierarchy (`make top-flat-timing`), IR drop of VDD with VDD_SW off (`make top-ir-switched-off`), the IR budget of both levels at 1.25 times full load (`make ir-budget`) and the IR maps (`make ir-maps`, copies in `doc/ir_*.png`).
+- Specification, interface and review record (`doc/`), with the retry protocol model-checked in Murphi before the tracker's RTL. Every review row (1 to 22) names the test or run that covers it.
+- Full RTL with `CANDIDATES` = 6, chosen from the first synthesis (`runs/tile-sizing.rst`), frozen at commit 5f64efd. Three later RTL changes each came from a bench run that failed on the frozen RTL: a core reset just after a ring access no longer reruns it, a command cut short by a forced bypass keeps the next one waiting until its response has left tiles 0 to 3, and the ring master's bypass follows the sequencer alone, so a ring reset 4 cycles after a core reset is no longer taken for a joint reset (review rows 12, 15 and 19). The split of the scan chains is the fourth (review row 22).
+- Both self-checking benches: every run passes (9 at the tile, 12 at the top), every drawn mutant of both levels is caught, and line and branch coverage is 100% at both levels, which CI checks against the 90% bar.
+- 18 scan chains at the top (3 in the tile), each in one domain and on one clock, at most 1,614 flops, each group within 10%, with their own ports, traced and shifted in the final netlists.
+- Both levels from RTL to GDS with SIGNOFF PASS in all three modes in one clean-checkout run, recorded in `runs/signoff.csv`, and SIGNOFF PASS again in `signoff run --release` of both levels.
+- The project's own scripts in the same run, but for flat timing's 0.9 ps (below): flat timing passes every other mode and corner, with hold and the collect-to-table paths met everywhere, and the floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load pass.
+- Global routing of the top before detailed routing without overflow, and no router violation after it.
+- Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, and the ATPG capture-mask list, each view read back by an own check that fails on a bad copy. The integration notes give the views, the exceptions with their reasons, clocks, resets, power, scan and masking.
+- IR maps at 1.25 times full load of VDD, VDD_SW and VSS at the top, VDD with VDD_SW off, and the tile, each with its worst point (`doc/ir_*.png`).
 
-Open (listed in `signoff/pending`):
+Open and weaknesses:
 
-- The whole sign-off run of the current flow. The last whole run failed IR on VSS (2.07% at a clock buffer at tile 2's east edge, where the nearest M7 strap met no row). The M7 straps now land on the rows, and that layout's power and IR checks pass, but its other checks have not been run.
-- The top has no recorded row in `runs/signoff.csv` until its run passes.
-- The locked cell limits are twice the specification's estimates (`locked_cells_limit`).
-
-Weaknesses found and left alone:
-
-- A core reset that lands just after a ring access has reached a tile's registers no longer runs the access again, since the tile holds its acknowledge through the reset. The `access_reset` runs of both benches sweep the reset over the core edges after an access. The interface specification does not yet say that such an access is not repeated.
-- A command to tiles 0 to 3 cut short by a forced bypass is still served there, so the ring master keeps `ring_cmd_ready` at 0 until its response has passed tile 3. Without that wait the next command was dropped by the busy node (top bench `bypass_stale`). The interface specification does not yet state the wait.
-- The joint reset's minimum (12 ns) and the 4-cycle spacing of single-domain resets are exercised by the top bench `reset_minimum` (review row 19). A ring reset 4 ns after a core reset looked joint to the ring master until its bypass was made to follow the sequencer alone.
-- The top bench takes about 70 s inside sign-off against the 40 s that sign-off's help asks for, because the simulator compiles the eight tile instances separately.
+- Flat timing across the hierarchy misses setup at SS in `func` by 0.9 ps, on the east link `ack_seq[456]` into tile 7, while sign-off passes every mode. The input delay counts from the register nearest the top's mean arrival with the late derate, and tile 7's link register is clocked through its own tree with the early derate, 56 ps apart, whereas the tree's balance and the ECO's landing step judge a tile by its latest register without derates, where tile 7 lands 49 ps after the mean, so the landing step saw nothing to correct. A landing measure that counts a tile's earliest register with the derates is the fix this points to. It was neither made nor run (`runs/closure.rst`), and the miss stands as the project's own row in `signoff/pending`.
+- The tiles' registers land 40 to 52 ps after the top's mean arrival at SS on the routed wires, where the tree balanced them to within about 10 ps of the latest group on placement estimates. Setup on the east links of tiles 6 and 7 and hold on the west links of tiles 0 to 3 share that offset. Hold on the port links at FF is +14.3 ps at worst in flat timing, with a fixed delay on every west link, and taking balance buffers from late tiles cost the east links their setup margin in a trial.
+- The top's own logic synthesizes to 4,252 cells, 58% over the corrected estimate of about 2,700. The decision register alone holds 640 of its 1,089 flops.
+- The tile's outline follows its synthesized area, so the later RTL changes and the fixed thread count moved it from 109.35 x 72.90 um to 108.97 x 72.63 um, inside the locked area goal, and the routed utilization is 51.2% against the specification's 52%.
+- The first global route of the top keeps one track of overflow at tile 7's south pins, under an M7 strap pair. The route before detailed routing has none.
+- The top bench's twelve runs take 21 s together, within sign-off's 40 s, but the whole bench check takes about 74 s, because the simulator compiles each of the eight tile copies separately and sign-off builds the bench with a fixed command that cannot share one tile compile.
 - Both latencies sit at their limits since the decision register (request 4 of 4, congestion 6 of 6).
+- The top's timing views check both resets against both clocks, tighter than their crossing bounds, because a view leaves out exceptions that name an end point (integration notes).
+- The top's LEF carries the notch only as the absence of obstructions, since the kit's technology LEF has no overlap layer.
+- No ATPG set-up in the repository applies the capture rule. The masks are a list for the pattern tool.
 
 ## Repository
 
@@ -67,19 +79,19 @@ Weaknesses found and left alone:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (`lib/` wrappers and package, `tile/`, `top/`) |
 | `tb/` | reference model (`model/`) and the self-checking testbenches of both levels |
-| `tests/` | own checks: four-state reset (`xprop/`), scan shift (`scan/`), floorplan check cases (`cases/`) |
+| `tests/` | own checks: four-state reset (`xprop/`), scan shift (`scan/`), cases that each own check must fail (`cases/`) |
 | `model/` | Murphi models of the retry protocol (`make model`, outside CI; needs Debian's `rumur`) |
-| `constraints/` | SDC by level and mode (`func`, `func_swoff`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `func_swoff`, `shift`), the crossings with their reasons, and the views' constraints |
 | `upf/` | power intent of both levels |
-| `flow/` | layout scripts by stage (`common/`, `tile/`, `top/`), the top's clock balance and ECO included |
+| `flow/` | layout scripts by stage (`common/`, `tile/`, `top/`), the top's clock balance, landing and ECO included |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions and the tool of each step |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits, the top's power sources (written by the floorplan's bump script) and the pending list |
-| `scripts/` | the floorplan and scan target check, the IR budget and the IR maps |
+| `scripts/` | the floorplan and scan target check, the hand-off checks, the capture-mask list, the IR budget and the IR maps |
 | `doc/` | specification, interface, design review, integration notes, layout pictures and IR maps |
-| `runs/` | the runs table and the record of each run that decided something |
+| `runs/` | the runs table, the recorded sign-off figures and the record of each run that decided something |
 
 ## Commands
 
-`make test` is the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check, the tile flow through placement with its equivalence proof, the early constraint checks of both levels on the routed tile's views, and the floorplan check with its failing case. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile and then of the top, and then the project's own scripts. `make model` runs the retry models.
+`make test` is the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check, the tile flow through placement with its equivalence proof, the early constraint checks of both levels on the routed tile's views, and the own checks' failing cases. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile and then of the top (`SIGNOFF_FLAGS=--record` records their figures, and `--release` runs the release bars, each in a run of its own), and then the project's own scripts. `make handoff` writes and checks every hand-off view of both levels and the capture-mask list from the final databases (`doc/integration.rst`), and `make handoff-cases` shows each of its checks failing on a bad view. `make model` runs the retry models.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools listed in `tools/README.rst` (synthesis, layout, simulation and equivalence), with OpenROAD, OpenSTA, Verilator, KLayout and the ASAP7 platform under `$FLOW_HOME`. Build outputs go to `build/`, which may be a link to a cache folder.
