@@ -33,7 +33,7 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Channels between tiles | at most 12 um | | 11.5 um columns, 11.7 um rows (widest 11.66 um) | floorplan check |
 | Top routing | signal to M7, M8 and M9 power | | M2 to M7 signal, M8 and M9 supply only | sign-off `routing` |
 | Pin edges | port links south and west, decisions on the notch edges, ring north of the west leg | west (port links) and north | as specified | floorplan check |
-| Bumps | 50 um array, VDD_SW only over tiles 4 to 7 | | as specified | `signoff/cru_top.sources.toml`, floorplan check |
+| Bumps | 50 um array, VDD_SW only over tiles 4 to 7 | | as specified: the 108 VDD_SW source points lie at x 48.5 to 208.5 um and y 17 to 133 um, inside the switched rectangle | `signoff/cru_top.sources.toml`, written by the bump script |
 | Static IR drop at full load | the project's shares: tile 0.6%, top 1.8% | 0.41%, met | VDD 1.63%, VDD_SW 1.46%, VSS 1.12%, met | sign-off `ir` |
 | IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 2.50%, VDD_SW 2.29%, VSS 1.91%, met | `make ir-budget` |
 | VDD with VDD_SW off | 3% at 1.25 times full load | | 1.56% of the top (2.43% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
