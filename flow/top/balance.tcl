@@ -146,3 +146,57 @@ proc land_tiles {clock buffer tolerance limit} {
       $name $clock [expr {[group_arrival $clock $members] - $reference}] $reference $added]
   }
 }
+
+# Worst setup slack of the paths that start at the given ports, or that pass
+# the given pins, in ps; an empty string where no path is timed.
+proc worst_setup {args} {
+  set path [lindex [find_timing_paths -path_delay max {*}$args -group_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+# Delay buffers at the clock pin of every tile whose port links, timed through
+# its view, keep less setup than the target, while its outputs keep at least
+# the floor before each buffer. The view hides what the die's own timing
+# through the tile's cells sees: the top's tree to the tile pin derated early
+# and late, the mean arrival of all the die's registers as the ports'
+# reference, and the slew from the top's wire at the tile's input buffers.
+proc land_links {clock buffer ports target floor limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  dict for {name members} [balance_groups $clock] {
+    if {[lindex $members 0] ne "tile"} {
+      continue
+    }
+    set pin [lindex $members 1]
+    set inputs [get_pins $name/* -filter "direction == input"]
+    set outputs [get_pins $name/* -filter "direction == output"]
+    set before [worst_setup -from $ports -to $inputs]
+    if {$before eq ""} {
+      continue
+    }
+    set added 0
+    while {[set links [worst_setup -from $ports -to $inputs]] < $target} {
+      set out [worst_setup -through $outputs]
+      if {$added == $limit || ($out ne "" && $out < $floor)} {
+        break
+      }
+      set driver ""
+      foreach iterm [[[[$block findInst $name] findITerm $clock] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name link_$clock -net_name link_${clock}_net
+      incr added
+    }
+    set out [worst_setup -through $outputs]
+    puts [format "landing: %s port links %.1f ps, %.1f ps after %d buffers; outputs %s ps" \
+      $name $before $links $added [expr {$out eq "" ? "untimed" : [format %.1f $out]}]]
+  }
+}

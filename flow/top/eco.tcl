@@ -38,8 +38,14 @@ global_route -start_incremental
 # delayed at its clock pin before the repair. Tiles that land late are left
 # as they are: taking a balance buffer from them cost the east links 16 ps of
 # setup at SS in a trial layout.
+# A tile whose port links keep less setup than the link target through its
+# view is delayed at its clock pin too, while its outputs allow it: the east
+# links into tiles 6 and 7, which sign-off passed through the views, missed
+# by up to 0.9 ps in flat timing through the tiles' cells.
 if {$corner eq "SS"} {
   land_tiles core_clk $flow(balance_buffer) $flow(landing_tolerance) $flow(landing_buffers)
+  land_links core_clk $flow(link_buffer) [get_ports -filter "direction == input" $flow(link_inputs)] \
+    $flow(link_setup_target) $flow(link_output_floor) $flow(landing_buffers)
 }
 
 if {$corner eq "FF"} {

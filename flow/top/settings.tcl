@@ -132,6 +132,15 @@ set flow(balance_tolerance) 10
 set flow(balance_rounds) 12
 set flow(landing_tolerance) 10
 set flow(landing_buffers) 4
+# Port links into a tile keep this setup margin at SS through the tile's
+# view: on the routed layout of the closing run the view read 26 to 31 ps
+# more than the die's own timing through the tile's cells. A tile is delayed
+# by the small buffer only while its outputs keep the floor, which is the
+# buffer's delay at SS and a little more, for the repair to restore.
+set flow(link_inputs) {cred_* tx_valid* tx_vc* tx_replay* ack_*}
+set flow(link_setup_target) 42
+set flow(link_buffer) BUFx2_ASAP7_75t_L
+set flow(link_output_floor) 20
 # FF sessions see no SS setup, so hold repair there keeps a wide setup margin
 # at FF, where paths are about a third faster.
 set flow(fast_setup_margin) 300
