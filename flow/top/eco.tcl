@@ -48,8 +48,15 @@ if {$corner eq "SS"} {
     $flow(link_setup_target) $flow(link_output_floor) $flow(landing_buffers)
 }
 
+# The hold repair on the views' constraints, whose ports have no driver,
+# keeps a margin of its own: the one on the specification's drivers came
+# first.
+set hold_margin $flow(eco_hold_margin)
+if {[file tail $::env(FLOW_SDC)] eq "views.sdc"} {
+  set hold_margin $flow(eco_view_hold_margin)
+}
 if {$corner eq "FF"} {
-  repair_timing -hold -setup_margin $flow(fast_setup_margin) -hold_margin $flow(eco_hold_margin)
+  repair_timing -hold -setup_margin $flow(fast_setup_margin) -hold_margin $hold_margin
 } else {
   repair_timing -setup -setup_margin $flow(eco_setup_margin) -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down

@@ -150,6 +150,9 @@ set flow(grt_adjustment) 0.25
 set flow(strongest_buffer) BUFx24_ASAP7_75t_L
 set flow(eco_setup_margin) 5
 set flow(eco_hold_margin) 10
+# Without port drivers, as the hand-off views are timed, the east links into
+# tile 6 missed hold at FF by 3.9 ps once the tile was landed later.
+set flow(eco_view_hold_margin) 3
 set flow(droute_iterations) 64
 set flow(droute_seed) 1
 # A gap takes a decap or filler of its neighbours' threshold flavor, so the

@@ -227,7 +227,10 @@ top-route: top-cts
 # ECO
 # Each routed stage's parasitics are extracted in an OpenROAD session, and
 # the last misses are mended on them: setup at SS by sizing, then hold at FF
-# by buffers, each with only the touched nets routed again.
+# by buffers, each with only the touched nets routed again. A last hold
+# repair at FF reads the views' constraints, without port drivers, because
+# the hand-off views are timed so and a port driven harder than the
+# specification's driver reaches the tiles sooner.
 .PHONY: top-eco
 
 # $(call top_extract,ENV,STAGE,CORNER)
@@ -245,9 +248,12 @@ top-eco: top-route
 	$(call top_extract,$(TOP_FAST_ENV),7_eco_slow,FF)
 	FLOW_CORNER=FF FLOW_ECO_FROM=7_eco_slow FLOW_ECO_TO=7_eco \
 	$(call top_session,$(TOP_FAST_ENV),7_eco,7_eco_slow,eco.tcl,$(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.def,$(TOP_BUILD)/7_eco_slow_FF.spef $(TOP_LIBS_FF) $(TOP_FLOW_DIR)/balance.tcl)
+	$(call top_extract,$(TOP_FAST_ENV),7_eco,FF)
+	FLOW_CORNER=FF FLOW_ECO_FROM=7_eco FLOW_ECO_TO=7_eco_view \
+	$(call top_session,$(TOP_FAST_ENV) FLOW_SDC=$(TOP_VIEW_SDC),7_eco_view,7_eco,eco.tcl,$(TOP_BUILD)/7_eco_view.odb $(TOP_BUILD)/7_eco_view.def,$(TOP_BUILD)/7_eco_FF.spef $(TOP_LIBS_FF) $(TOP_FLOW_DIR)/balance.tcl)
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-# The final views are the ECO stage's, saved under the design's name.
+# The final views are the last ECO stage's, saved under the design's name.
 # Extraction and the timing of each corner follow in OpenROAD sessions of
 # their own, from the DEF, since they save no stage.
 TOP_FINAL := $(addprefix $(TOP_BUILD)/$(TOP_DESIGN).,odb def v)
@@ -255,10 +261,10 @@ TOP_FINAL_CORNERS := SS TT FF
 
 top-final: top-eco
 	$(TOP_STAMP) $(TOP_BUILD)/8_final.stamp --log $(TOP_BUILD)/logs/8_final.log \
-	  --inputs $(addprefix $(TOP_BUILD)/7_eco.,odb def v) \
+	  --inputs $(addprefix $(TOP_BUILD)/7_eco_view.,odb def v) \
 	  --outputs $(TOP_FINAL) $(addprefix $(TOP_BUILD)/8_final.,odb def v) \
-	  -- sh -c 'for suffix in odb def v; do cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/8_final.$$suffix && \
-	    cp $(TOP_BUILD)/7_eco.$$suffix $(TOP_BUILD)/$(TOP_DESIGN).$$suffix || exit 1; done'
+	  -- sh -c 'for suffix in odb def v; do cp $(TOP_BUILD)/7_eco_view.$$suffix $(TOP_BUILD)/8_final.$$suffix && \
+	    cp $(TOP_BUILD)/7_eco_view.$$suffix $(TOP_BUILD)/$(TOP_DESIGN).$$suffix || exit 1; done'
 	$(foreach corner,$(TOP_FINAL_CORNERS),\
 	  $(TOP_ENV) FLOW_LIBS="$(TOP_CORNER_LIBS_$(corner))" FLOW_CORNER=$(corner) FLOW_RCX=$(TOP_RCX) \
 	  $(TOP_STAMP) $(TOP_BUILD)/8_final_$(corner).stamp --log $(TOP_BUILD)/logs/8_final_$(corner).log \
