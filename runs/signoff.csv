@@ -19,16 +19,16 @@ cru_top,bench_congestion_latency_cycles,6
 cru_top,bench_credit_updates_per_port_cycle,1
 cru_top,bench_decision_latency_cycles,4
 cru_top,bench_decisions_per_port_cycle,1
-cru_top,cell_area_um2,2796.5
+cru_top,cell_area_um2,2850.42
 cru_top,core_area_um2,147076
 cru_top,die_area_um2,147939
 cru_top,excepted_endpoints,836
 cru_top,exceptions,14
-cru_top,hold_slack_ns,0.01097
+cru_top,hold_slack_ns,0.010971
 cru_top,max_delays_ns,15.951
 cru_top,period_ns,1
-cru_top,power_mw,76.8274
-cru_top,setup_slack_ns,0.018133
+cru_top,power_mw,76.9266
+cru_top,setup_slack_ns,0.021515
 cru_top,synth_cells,4254
 cru_top,timed_endpoints,27306
-cru_top,wire_length_um,628299
+cru_top,wire_length_um,629313
