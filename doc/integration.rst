@@ -66,7 +66,7 @@ The top's abstract is the bounding box of the L-shaped die (290.520 x 509.220 um
      - Every exception of both levels is read in some mode, its objects exist, and it reaches at least one capture point
      - ``tests/cases/capture_mask_unmatched.sdc``, whose two exceptions name no register and no path
 
-In the hand-off build of the closing run (commit 6ab4346), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner.
+In the release build of release 1.1 (commit e14218e), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner. The top's views are written from constraints without port drivers, and its layout's last hold repair at FF is made on those constraints, so that a port driven harder than the specification's BUFx4 keeps hold: the session that wrote the FF view found +5.7 ps of hold at worst.
 
 Constraints
 -----------
@@ -122,7 +122,7 @@ The capture rule for at-speed patterns (launch off capture) is:
 
 ``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
 
-Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the hand-off build of the closing run (commit 6ab4346).
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the release build of release 1.1 (commit e14218e).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ The top has 18 chains, each within one power domain and one clock, with its own 
 Clocks and resets
 -----------------
 
-Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the closing run (``runs/closure.rst``, commit 6ab4346).
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The ECO also delays a tile by a BUFx2 at its clock pin while the port links into it keep less than 42 ps of setup through its view, because the view reads those links about 20 ps more favourably than timing through the tile's cells; this clocks tiles 6 and 7 one buffer later than the other tiles. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the release build of release 1.1 (``runs/closure.rst``, commit e14218e).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ IR drop
 
 The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make ir-budget`` sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
 
-The figures below are from the closing run (``runs/closure.rst``, commit 6ab4346).
+The figures below are from the release build of release 1.1 (``runs/closure.rst``, commit e14218e); the tile's are the closing run's (commit 7068457), whose tile is the same.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +325,9 @@ The figures below are from the closing run (``runs/closure.rst``, commit 6ab4346
      - Result
    * - VDD
      - 0.376
-     - 1.626
-     - 2.002
-     - 2.503
+     - 1.701
+     - 2.078
+     - 2.597
      - 3.0
      - met
    * - VDD_SW
@@ -339,9 +339,9 @@ The figures below are from the closing run (``runs/closure.rst``, commit 6ab4346
      - met
    * - VDD with VDD_SW off
      - 0.376
-     - 1.564
-     - 1.940
-     - 2.425
+     - 1.636
+     - 2.012
+     - 2.515
      - 3.0
      - met
    * - VSS
@@ -362,7 +362,7 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
      - Worst point at 1.25 x full load
    * - ``ir_top_vdd.png``
      - VDD at the top
-     - 12.80 mV (2.03%) at the west edge's row ends near (0.6, 20.8) um, beside tile 5's port links
+     - 13.40 mV (2.13%) at the west margin's row ends near (11.4, 22.9) um, beside tile 5's port links
    * - ``ir_top_vdd_sw.png``
      - VDD_SW at the top
      - 11.49 mV (1.82%) at the supply pins of tile 4
@@ -371,7 +371,7 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
      - 8.83 mV (1.40%) at the supply pins of tile 0
    * - ``ir_top_vdd_sw_off.png``
      - VDD at the top with VDD_SW off
-     - 12.32 mV (1.96%) at a hold buffer near (11.2, 22.9) um
+     - 12.88 mV (2.05%) at the same row ends near (11.4, 22.9) um
    * - ``ir_tile_vdd.png``, ``ir_tile_vss.png``
      - VDD and VSS in the tile
      - 2.96 mV (0.47%) at a clock buffer and 3.20 mV (0.51%) at the north edge near (21, 69) um
@@ -379,4 +379,4 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
 Known limits of this release
 ----------------------------
 
-Both levels give SIGNOFF PASS in all three modes, recorded and in the release run. The project's own flat timing across the hierarchy misses setup at SS by 0.9 ps on one east port link into tile 7 (``runs/closure.rst``), where sign-off passes with at least +18.1 ps, so the chip's own flat timing of the top should expect the east links of tiles 6 and 7 to be its tightest paths. Hold on the port links at FF is +14.3 ps at worst in flat timing. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.
+Both levels give SIGNOFF PASS in all three modes, recorded and in the release run, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Its margins are thin: +4.1 ps of setup at SS in ``func`` on the east links into tile 6 and +6.3 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +18.6 ps at worst in flat timing, and the top's worst hold in sign-off is +11.0 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.

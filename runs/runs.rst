@@ -149,7 +149,7 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      -
      - ``closure.rst``
-   * - closing run
+   * - closing run 1.0
      - 6ab4346
      - both
      - GDS, recorded whole sign-off of both levels, release runs, own scripts, hand-off views
@@ -159,4 +159,37 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 0
      - 3,823.3 tile
+     - ``closure.rst``
+   * - trial 4
+     - ad86f94
+     - top
+     - ECO to GDS on the build of closing run 1.0, sign-off timing, flat timing in func
+     - +32.9 (flow), +32.7 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - ``closure.rst``
+   * - closing run, landing
+     - 7068457
+     - both
+     - GDS, recorded whole sign-off of both levels, the tile's release run, own scripts
+     - +13.4 tile, +32.7 top
+     - 0
+     - +10.0 tile, +6.7 top (FF)
+     - 0
+     - 0
+     - 3,823.3 tile
+     - ``closure.rst``
+   * - release 1.1
+     - e14218e
+     - top
+     - ECO to GDS on a copy of the closing build, recorded sign-off, release run, own scripts, hand-off views
+     - +21.5 top
+     - 0
+     - +11.0 top (FF)
+     - 0
+     - 0
+     -
      - ``closure.rst``

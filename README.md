@@ -4,21 +4,21 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-Release 1.0 is commit 6ab4346. Both levels give **SIGNOFF PASS** in all three modes in one `make signoff` from a clean checkout, with their figures recorded in `runs/signoff.csv`, and again in `signoff run --release` (`runs/closure.rst`). One of the project's own checks in that run is open: flat timing across the hierarchy misses setup at SS by 0.9 ps on one east port link into tile 7, a path that sign-off, timing the tile through its Liberty view, passes with at least 18.1 ps. The closure that the project set itself, every own script passing in the same run, is therefore not complete. What is closed and what is open is listed below.
+Release 1.1 is commit e14218e. Both levels give **SIGNOFF PASS** in all three modes, with their figures recorded in `runs/signoff.csv`, and again in `signoff run --release`, and every one of the project's own scripts passes on the same build, flat timing across the hierarchy included (`runs/closure.rst`). Release 1.0 (commit 6ab4346) signed off too, but left flat timing 0.9 ps short on one east port link into tile 7. Release 1.1 adds the ECO's landing of tiles by their port links, which clocks tiles 6 and 7 one buffer later, and a last hold repair at FF without port drivers, which the top's FF timing view needed after it. What is closed and what is open is listed below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Every figure comes from the closing run (`runs/closure.rst`): one `make signoff` on a clean checkout of commit 6ab4346, with both flows at 8 threads, which ran the recorded sign-off of both levels and the project's own scripts, followed by `signoff run --release` of both levels and `make handoff` on the same build.
+Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Every figure comes from the builds of release 1.1 (`runs/closure.rst`). The closing run, one `make signoff` on a clean checkout of commit 7068457 with both flows at 8 threads, built both levels from the RTL and passed the recorded sign-off of both and every own script; the tile's figures and its release run are from it. The release build of commit e14218e is a copy of that build in which the top's stages from the ECO on were redone, since a stage is redone when its inputs' content changes; the top's figures, its recorded sign-off and release run, the own scripts that read the top and the hand-off views are from it.
 
 | Target (the specification's) | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +13.4 ps, met | +18.1 ps, met | sign-off `slack` |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +13.4 ps, met | +21.5 ps, met | sign-off `slack` |
 | Ring clock, setup at SS | 250 MHz, asynchronous, 120 ps uncertainty | met | met | sign-off `slack` |
 | Scan shift | 100 MHz, both clocks | +129.3 ps, met | +254.8 ps, met | sign-off `slack`, mode `shift` |
 | Hold at SS and FF | 8 ps uncertainty | +10.0 ps (FF), met | +11.0 ps (FF), met | sign-off `slack` |
 | Modes | `func`, `func_swoff`, `shift` | all three met | all three met | sign-off `slack` |
-| Flat timing across the hierarchy | every mode at SS and FF | | **missed by 0.9 ps**: setup -0.9 ps in `func` at SS (east link `ack_seq[456]` into tile 7), +28.2 and +109.7 ps in `func_swoff` and `shift`; hold +10.1 ps at FF; collect to tables +150.4 / +69.9 ps | `make top-flat-timing` |
-| Hold on the port links, flat at FF | the closure's aim of 10 ps | | +14.3 ps (`ack_seq[196]` into tile 3), met | `make top-flat-timing` |
+| Flat timing across the hierarchy | every mode at SS and FF | | met: setup +4.1, +28.2 and +109.7 ps in `func`, `func_swoff` and `shift` at SS; hold +10.1 ps at FF (inside the tiles); collect to tables +150.4 / +55.5 ps | `make top-flat-timing` |
+| Hold on the port links, flat at FF | the closure's aim of 10 ps | | +18.6 ps (into tile 3), met | `make top-flat-timing` |
 | Input delays | requests 400 ps, credit returns and ACK/NAK 450 ps | tile budgets 500 and 550 ps | met | constraints, sign-off `slack` |
 | Output delays | decisions 500 ps, ring 1.6 ns | tile budget 800 ps | met | constraints, sign-off `slack` |
 | Decisions per port per cycle | 1.0 | 1.0 | 1.0 | bench `workload` |
@@ -34,17 +34,17 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Top routing | signal to M7, M8 and M9 power | | M2 to M7 signal, M8 and M9 supply only | sign-off `routing` |
 | Pin edges | port links south and west, decisions on the notch edges, ring north of the west leg | west (port links) and north | as specified | floorplan check |
 | Bumps | 50 um array, VDD_SW only over tiles 4 to 7 | | as specified: the 108 VDD_SW source points lie at x 48.5 to 208.5 um and y 17 to 133 um, inside the switched rectangle | `signoff/cru_top.sources.toml`, written by the bump script |
-| Static IR drop at full load | the project's shares: tile 0.6%, top 1.8% | 0.41%, met | VDD 1.63%, VDD_SW 1.46%, VSS 1.12%, met | sign-off `ir` |
-| IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 2.50%, VDD_SW 2.29%, VSS 1.91%, met | `make ir-budget` |
-| VDD with VDD_SW off | 3% at 1.25 times full load | | 1.56% of the top (2.43% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
+| Static IR drop at full load | the project's shares: tile 0.6%, top 1.8% | 0.41%, met | VDD 1.70%, VDD_SW 1.46%, VSS 1.12%, met | sign-off `ir` |
+| IR drop at 1.25 times full load, both levels | 3% on each rail | | VDD 2.60%, VDD_SW 2.29%, VSS 1.91%, met | `make ir-budget` |
+| VDD with VDD_SW off | 3% at 1.25 times full load | | 1.64% of the top (2.52% with the tile at 1.25x), met | `make top-ir-switched-off`, `make ir-budget` |
 | Scan chains | at most 2,000 flops, a group within 10% | 1,496, 1,497 and 66 | 18 chains: 1,612 to 1,614 (always-on core), 404, 1,496 and 1,497 (switched core), 264 | floorplan check, `make scan-sim` |
 | Global routing before detailed routing | no overflow | 0 | 0 | flow logs |
 | Cells | tile about 26,000, top about 2,700 (first estimated 10,000) | 24,035 with `CANDIDATES` = 6 | 4,252 of the top's own; 196,452 in all levels | sign-off `size`, `levels` |
-| Placed instances of the whole design | about 218,000 | 28,773 | 27,298 of the top's own; 257,482 in all | sign-off `placed_cells` |
-| Power at SS, full-load workload | | 8.91 mW | 76.8 mW with the tiles | sign-off `power` |
+| Placed instances of the whole design | about 218,000 | 28,773 | 27,962 of the top's own; 258,146 in all | sign-off `placed_cells` |
+| Power at SS, full-load workload | | 8.91 mW | 76.9 mW with the tiles | sign-off `power` |
 | Sign-off | SIGNOFF PASS at every level in all three modes | **SIGNOFF PASS**, and with `--release` | **SIGNOFF PASS**, and with `--release` | `runs/closure.rst` |
 
-The tile synthesizes to 24,035 cells with `CANDIDATES` = 6, against the estimate of about 26,000. The top's own logic synthesizes to 4,252 cells (sign-off's count, buffers and ties aside), 58% over its corrected estimate of about 2,700 and under the first estimate of 10,000. The specification's cell limits of 52,000 and 20,000 are ceilings at twice each estimate, because synthesis settings alone move a count by half. Placed, with the buffers of repair, hold, scan and the clock trees but without taps, fill and decap, a tile holds 28,773 instances and the top 27,298 of its own, 257,482 in the whole design, 18% over the specification's 218,000.
+The tile synthesizes to 24,035 cells with `CANDIDATES` = 6, against the estimate of about 26,000. The top's own logic synthesizes to 4,252 cells (sign-off's count, buffers and ties aside), 58% over its corrected estimate of about 2,700 and under the first estimate of 10,000. The specification's cell limits of 52,000 and 20,000 are ceilings at twice each estimate, because synthesis settings alone move a count by half. Placed, with the buffers of repair, hold, scan and the clock trees but without taps, fill and decap, a tile holds 28,773 instances and the top 27,962 of its own, 258,146 in the whole design, 18% over the specification's 218,000.
 
 ## Closed and open
 
@@ -54,16 +54,18 @@ Closed:
 - Full RTL with `CANDIDATES` = 6, chosen from the first synthesis (`runs/tile-sizing.rst`), frozen at commit 5f64efd. Three later RTL changes each came from a bench run that failed on the frozen RTL: a core reset just after a ring access no longer reruns it, a command cut short by a forced bypass keeps the next one waiting until its response has left tiles 0 to 3, and the ring master's bypass follows the sequencer alone, so a ring reset 4 cycles after a core reset is no longer taken for a joint reset (review rows 12, 15 and 19). The split of the scan chains is the fourth (review row 22).
 - Both self-checking benches: every run passes (9 at the tile, 12 at the top), every drawn mutant of both levels is caught, and line and branch coverage is 100% at both levels, which CI checks against the 90% bar.
 - 18 scan chains at the top (3 in the tile), each in one domain and on one clock, at most 1,614 flops, each group within 10%, with their own ports, traced and shifted in the final netlists.
-- Both levels from RTL to GDS with SIGNOFF PASS in all three modes in one clean-checkout run, recorded in `runs/signoff.csv`, and SIGNOFF PASS again in `signoff run --release` of both levels.
-- The project's own scripts in the same run, but for flat timing's 0.9 ps (below): flat timing passes every other mode and corner, with hold and the collect-to-table paths met everywhere, and the floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load pass.
+- Both levels from RTL to GDS with SIGNOFF PASS in all three modes in one clean-checkout run (the closing run, commit 7068457), the top again on the release build (commit e14218e), both recorded in `runs/signoff.csv`, and SIGNOFF PASS again in `signoff run --release` of both levels.
+- The project's own scripts in each of those runs: flat timing across the hierarchy in every mode at SS and FF, with the collect-to-table paths and the port links, the floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load.
+- The east port links, which sign-off judged through the tile's view 19 ps more favourably than flat timing through the tile's cells: the ECO now clocks a tile later while its links keep under 42 ps through its view, which took flat setup at SS from -0.9 to +6.3 ps, +4.1 ps after the last hold repair (`runs/closure.rst`, trial 4).
 - Global routing of the top before detailed routing without overflow, and no router violation after it.
 - Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, and the ATPG capture-mask list, each view read back by an own check that fails on a bad copy. The integration notes give the views, the exceptions with their reasons, clocks, resets, power, scan and masking.
 - IR maps at 1.25 times full load of VDD, VDD_SW and VSS at the top, VDD with VDD_SW off, and the tile, each with its worst point (`doc/ir_*.png`).
 
 Open and weaknesses:
 
-- Flat timing across the hierarchy misses setup at SS in `func` by 0.9 ps, on the east link `ack_seq[456]` into tile 7, while sign-off passes every mode. The input delay counts from the register nearest the top's mean arrival with the late derate, and tile 7's link register is clocked through its own tree with the early derate, 56 ps apart, whereas the tree's balance and the ECO's landing step judge a tile by its latest register without derates, where tile 7 lands 49 ps after the mean, so the landing step saw nothing to correct. A landing measure that counts a tile's earliest register with the derates is the fix this points to. It was neither made nor run (`runs/closure.rst`), and the miss stands as the project's own row in `signoff/pending`.
-- The tiles' registers land 40 to 52 ps after the top's mean arrival at SS on the routed wires, where the tree balanced them to within about 10 ps of the latest group on placement estimates. Setup on the east links of tiles 6 and 7 and hold on the west links of tiles 0 to 3 share that offset. Hold on the port links at FF is +14.3 ps at worst in flat timing, with a fixed delay on every west link, and taking balance buffers from late tiles cost the east links their setup margin in a trial.
+- Flat timing's setup margin is thin: +4.1 ps at SS in `func` on the east links into tile 6 (`ack_seq[402]`), whose hold buffers from the last repair at FF, made without port drivers for the hand-off views, cost them 23 ps, and +6.3 ps from `scan_in[11]` to the scan input of tile 5's first chain flop, which `func` times as well. Flat timing counts the input delays from the mean arrival of all the die's registers, the tiles' included, which sign-off leaves out, so clocking tiles 6 and 7 later moved that reference and took 7 ps from the links of tiles 0 to 5.
+- The tiles' registers land 40 to 52 ps after the top's mean arrival at SS on the routed wires, and tiles 6 and 7 one buffer later still. The ECO's hold repair at FF now starts from -8.6 ps on the east links into tile 6, and its last pass without port drivers adds 61 buffers on those links, with 664 more cells in the top than in release 1.0. Hold on the port links at FF is +18.6 ps at worst in flat timing (into tile 3).
+- No clean-checkout `make signoff` has run at commit e14218e itself: its top was rebuilt from the closing run's build, where only stages whose inputs' content changed were redone, and the redone stages up to the ECO reproduced the closing run's layout exactly.
 - The top's own logic synthesizes to 4,252 cells, 58% over the corrected estimate of about 2,700. The decision register alone holds 640 of its 1,089 flops.
 - The tile's outline follows its synthesized area, so the later RTL changes and the fixed thread count moved it from 109.35 x 72.90 um to 108.97 x 72.63 um, inside the locked area goal, and the routed utilization is 51.2% against the specification's 52%.
 - The first global route of the top keeps one track of overflow at tile 7's south pins, under an M7 strap pair. The route before detailed routing has none.
