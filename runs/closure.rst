@@ -1,7 +1,7 @@
 Closure runs
 ============
 
-Each run below is a ``make signoff`` or a flow run from a clean clone at the commit named, with both flows at 8 threads. The first three are trials that found what the closing run of release 1.0 had to fix. That run left the project's flat timing 0.9 ps short. Trial 4 found the cause and the fix, the closing run of the fix passed every check of both levels from a clean checkout, and the release build of release 1.1, which also mends a hold miss of the top's FF timing view that the closing run's hand-off found, is the last.
+Each run below but the last is a ``make signoff`` or a flow run from a clean clone at the commit named, with both flows at 8 threads; the last ran on a copy of the closing run's build. The first three are trials that found what the closing run of release 1.0 had to fix. That run left the project's flat timing 0.9 ps short. Trial 4 found the cause and the fix, the closing run of the fix passed every check of both levels from a clean checkout, and the release build of release 1.1, which also mends a hold miss of the top's FF timing view that the closing run's hand-off found, is the last.
 
 Trial 1: scan split and the reset fixes
 ---------------------------------------
