@@ -378,6 +378,7 @@ Commit e14218e, on a fresh clone holding a copy of the closing run's build, so t
 ::
 
    SIGNOFF PASS cru_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cru_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults                      (--release)
 
 .. list-table::
    :header-rows: 1
