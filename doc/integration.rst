@@ -66,7 +66,7 @@ The top's abstract is the bounding box of the L-shaped die (290.520 x 509.220 um
      - Every exception of both levels is read in some mode, its objects exist, and it reaches at least one capture point
      - ``tests/cases/capture_mask_unmatched.sdc``, whose two exceptions name no register and no path
 
-In the release build of release 1.1 (commit e14218e), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner. The top's views are written from constraints without port drivers, and its layout's last hold repair at FF is made on those constraints, so that a port driven harder than the specification's BUFx4 keeps hold: the session that wrote the FF view found +5.7 ps of hold at worst.
+In the clean-checkout run of release 1.1 (commit e12f38b, the design of e14218e), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner. The top's views are written from constraints without port drivers, and its layout's last hold repair at FF is made on those constraints, so that a port driven harder than the specification's BUFx4 keeps hold: the session that wrote the FF view found +5.7 ps of hold at worst.
 
 Constraints
 -----------
@@ -122,7 +122,7 @@ The capture rule for at-speed patterns (launch off capture) is:
 
 ``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
 
-Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the release build of release 1.1 (commit e14218e).
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the clean-checkout run of release 1.1 (commit e12f38b).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ The top has 18 chains, each within one power domain and one clock, with its own 
 Clocks and resets
 -----------------
 
-Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The ECO also delays a tile by a BUFx2 at its clock pin while the port links into it keep less than 42 ps of setup through its view, because the view reads those links about 20 ps more favourably than timing through the tile's cells; this clocks tiles 6 and 7 one buffer later than the other tiles. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the release build of release 1.1 (``runs/closure.rst``, commit e14218e).
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The ECO also delays a tile by a BUFx2 at its clock pin while the port links into it keep less than 42 ps of setup through its view, because the view reads those links about 20 ps more favourably than timing through the tile's cells; this clocks tiles 6 and 7 one buffer later than the other tiles. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the clean-checkout run of release 1.1 (``runs/closure.rst``, commit e12f38b).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ IR drop
 
 The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make ir-budget`` sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
 
-The figures below are from the release build of release 1.1 (``runs/closure.rst``, commit e14218e); the tile's are the closing run's (commit 7068457), whose tile is the same.
+The figures below are from the clean-checkout run of release 1.1 (``runs/closure.rst``, commit e12f38b).
 
 .. list-table::
    :header-rows: 1

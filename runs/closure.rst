@@ -466,3 +466,28 @@ Commit e14218e, on a fresh clone holding a copy of the closing run's build, so t
 - IR budget at 1.25 times full load, both levels summed: VDD 2.597%, VDD_SW 2.294%, VDD with VDD_SW off 2.515%, VSS 1.909%, each within 3% (IR BUDGET PASS).
 
 ``make handoff`` and ``make handoff-cases`` passed: both abstracts (1,090 tile pins, 6,717 top pins), all six timing views and the capture-mask list (6,075 registers and 2 ports, as in release 1.0), with every check failing on its bad case.
+
+Clean-checkout run of release 1.1
+---------------------------------
+
+The release build above reused the closing run's build, so release 1.1 had not yet been rebuilt from nothing. Commit e12f38b holds the same RTL, constraints, layout scripts and settings as e14218e, since the commits between them change only run records, pictures and documents. On a fresh clone of it, with an empty home folder and no earlier build, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`` with both flows at 8 threads rebuilt both levels from the RTL, recorded both sign-off runs and ran every own script in 110 minutes, with make's exit status 0. ``signoff run --release`` of each level, ``make handoff``, ``make handoff-cases`` and the IR maps followed on the same build.
+
+The run repeated the release build exactly. The tile's DEF, the top's DEF and netlist and the top's last database are byte for byte those of the release build, and the recorded rows left ``runs/signoff.csv`` unchanged, so every figure of the release build above stands for this run too.
+
+::
+
+   SIGNOFF PASS cru_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cru_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cru_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults      (--release)
+   SIGNOFF PASS cru_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults                      (--release)
+
+``lock`` has nothing to compare in a clone away from the project's working folder, so it is not applicable there. ``signoff run --only lock`` passes at both levels in the working folder at this commit.
+
+Own scripts in the same run, all passing, with the release build's figures:
+
+- Flat timing in every mode at SS and FF: worst setup +4.1 ps at SS in ``func`` (``ack_seq[402]`` into tile 6), worst hold +10.1 ps at FF, collect to tables +150.4 / +55.5 ps, port-link hold +18.6 ps at FF.
+- Floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check at both levels, and the scan shift simulation of all 21 chains, each with its failing case.
+- VDD with VDD_SW off: 10.31 mV, 1.636% of the top at full load.
+- IR budget at 1.25 times full load, both levels summed: VDD 2.597%, VDD_SW 2.294%, VDD with VDD_SW off 2.515%, VSS 1.909%.
+
+The hand-off gave the same views as the release build: 1,090 tile pins and 6,717 top pins in the abstracts, six timing views with 2,182 and 13,437 arc sets, +5.7 ps of hold at worst in the session that wrote the top's FF view, and 6,075 registers and 2 ports in the capture-mask list. The IR maps in ``doc/`` are redrawn from this run.

@@ -193,3 +193,14 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      -
      - ``closure.rst``
+   * - clean run 1.1
+     - e12f38b
+     - both
+     - GDS from a fresh clone, recorded whole sign-off of both levels, release runs, own scripts, hand-off views
+     - +13.4 tile, +21.5 top
+     - 0
+     - +10.0 tile, +11.0 top (FF)
+     - 0
+     - 0
+     - 3,823.3 tile
+     - ``closure.rst``

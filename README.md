@@ -4,11 +4,11 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-Release 1.1 is commit e14218e. Both levels give **SIGNOFF PASS** in all three modes, with their figures recorded in `runs/signoff.csv`, and again in `signoff run --release`, and every one of the project's own scripts passes on the same build, flat timing across the hierarchy included (`runs/closure.rst`). Release 1.0 (commit 6ab4346) signed off too, but left flat timing 0.9 ps short on one east port link into tile 7. Release 1.1 adds the ECO's landing of tiles by their port links, which clocks tiles 6 and 7 one buffer later, and a last hold repair at FF without port drivers, which the top's FF timing view needed after it. What is closed and what is open is listed below.
+Release 1.1 is commit e14218e. One `make signoff` on a clean checkout of commit e12f38b, which holds the same design, constraints and scripts, rebuilt both levels from the RTL. Both give **SIGNOFF PASS** in all three modes, with their figures recorded in `runs/signoff.csv`, and again in `signoff run --release`, and every one of the project's own scripts and the hand-off pass on the same build, flat timing across the hierarchy included (`runs/closure.rst`). Release 1.0 (commit 6ab4346) signed off too, but left flat timing 0.9 ps short on one east port link into tile 7. Release 1.1 adds the ECO's landing of tiles by their port links, which clocks tiles 6 and 7 one buffer later, and a last hold repair at FF without port drivers, which the top's FF timing view needed after it. What is closed and what is open is listed below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Every figure comes from the builds of release 1.1 (`runs/closure.rst`). The closing run, one `make signoff` on a clean checkout of commit 7068457 with both flows at 8 threads, built both levels from the RTL and passed the recorded sign-off of both and every own script; the tile's figures and its release run are from it. The release build of commit e14218e is a copy of that build in which the top's stages from the ECO on were redone, since a stage is redone when its inputs' content changes; the top's figures, its recorded sign-off and release run, the own scripts that read the top and the hand-off views are from it.
+Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and extracted parasitics. Every figure comes from the clean-checkout run of release 1.1 (`runs/closure.rst`): one `make signoff` on a fresh clone of commit e12f38b with both flows at 8 threads, then both release runs, `make handoff` and the IR maps on the same build. Its layouts are byte for byte those of the earlier release build of commit e14218e, which had reused the closing run's build of commit 7068457.
 
 | Target (the specification's) | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Closed:
 - Full RTL with `CANDIDATES` = 6, chosen from the first synthesis (`runs/tile-sizing.rst`), frozen at commit 5f64efd. Three later RTL changes each came from a bench run that failed on the frozen RTL: a core reset just after a ring access no longer reruns it, a command cut short by a forced bypass keeps the next one waiting until its response has left tiles 0 to 3, and the ring master's bypass follows the sequencer alone, so a ring reset 4 cycles after a core reset is no longer taken for a joint reset (review rows 12, 15 and 19). The split of the scan chains is the fourth (review row 22).
 - Both self-checking benches: every run passes (9 at the tile, 12 at the top), every drawn mutant of both levels is caught, and line and branch coverage is 100% at both levels, which CI checks against the 90% bar.
 - 18 scan chains at the top (3 in the tile), each in one domain and on one clock, at most 1,614 flops, each group within 10%, with their own ports, traced and shifted in the final netlists.
-- Both levels from RTL to GDS with SIGNOFF PASS in all three modes in one clean-checkout run (the closing run, commit 7068457), the top again on the release build (commit e14218e), both recorded in `runs/signoff.csv`, and SIGNOFF PASS again in `signoff run --release` of both levels.
+- Both levels from RTL to GDS with SIGNOFF PASS in all three modes in one clean-checkout run of release 1.1 (commit e12f38b), both recorded in `runs/signoff.csv`, with SIGNOFF PASS again in `signoff run --release` of both levels and the hand-off views built and checked on the same build. The closing run of commit 7068457 had passed the same way before the last hold repair.
 - The project's own scripts in each of those runs: flat timing across the hierarchy in every mode at SS and FF, with the collect-to-table paths and the port links, the floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load.
 - The east port links, which sign-off judged through the tile's view 19 ps more favourably than flat timing through the tile's cells: the ECO now clocks a tile later while its links keep under 42 ps through its view, which took flat setup at SS from -0.9 to +6.3 ps, +4.1 ps after the last hold repair (`runs/closure.rst`, trial 4).
 - Global routing of the top before detailed routing without overflow, and no router violation after it.
@@ -65,7 +65,6 @@ Open and weaknesses:
 
 - Flat timing's setup margin is thin: +4.1 ps at SS in `func` on the east links into tile 6 (`ack_seq[402]`), whose hold buffers from the last repair at FF, made without port drivers for the hand-off views, cost them 23 ps, and +6.3 ps from `scan_in[11]` to the scan input of tile 5's first chain flop, which `func` times as well. Flat timing counts the input delays from the mean arrival of all the die's registers, the tiles' included, which sign-off leaves out, so clocking tiles 6 and 7 later moved that reference and took 7 ps from the links of tiles 0 to 5.
 - The tiles' registers land 40 to 52 ps after the top's mean arrival at SS on the routed wires, and tiles 6 and 7 one buffer later still. The ECO's hold repair at FF now starts from -8.6 ps on the east links into tile 6, and its last pass without port drivers adds 61 buffers on those links, with 664 more cells in the top than in release 1.0. Hold on the port links at FF is +18.6 ps at worst in flat timing (into tile 3).
-- No clean-checkout `make signoff` has run at commit e14218e itself: its top was rebuilt from the closing run's build, where only stages whose inputs' content changed were redone, and the redone stages up to the ECO reproduced the closing run's layout exactly.
 - The top's own logic synthesizes to 4,252 cells, 58% over the corrected estimate of about 2,700. The decision register alone holds 640 of its 1,089 flops.
 - The tile's outline follows its synthesized area, so the later RTL changes and the fixed thread count moved it from 109.35 x 72.90 um to 108.97 x 72.63 um, inside the locked area goal, and the routed utilization is 51.2% against the specification's 52%.
 - The first global route of the top keeps one track of overflow at tile 7's south pins, under an M7 strap pair. The route before detailed routing has none.
