@@ -20,7 +20,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases
+test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases view-corners
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -202,12 +202,15 @@ ir-cases: | $(CHECK_BUILD)
 # HAND-OFF
 # Every view of both levels comes from the final databases into each level's hand-off folder. Each level's
 # abstract is read back against its DEF, and every timing view must read in the timer with an arc at every
-# port but those held by case analysis in the views' constraints (scan_en, and scan_mode at the top). The
-# capture-mask list names the capture registers of every timing exception of every mode for ATPG.
+# port but those held by case analysis in the views' constraints (scan_en, and scan_mode at the top). Each
+# level's three views must be faster at each faster corner on every output and clock tree path, since a view
+# written with several corners loaded gets the slow delays at the fast corner and hides hold misses above
+# it. The capture-mask list names the capture registers of every timing exception of every mode for ATPG.
 HANDOFF_BUILD := $(CHECK_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 ABSTRACT_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_abstract.py
 VIEW_CHECK = $(TOP_STA) -no_init -no_splash -exit scripts/check_timing_view.tcl
+CORNER_CHECK = $(PYTHON) scripts/check_view_corners.py
 TILE_UNTIMED := scan_en
 TOP_UNTIMED := scan_en scan_mode
 TOP_SUPPLIES := VDD,VDD_SW,VSS
@@ -219,7 +222,7 @@ CAPTURE_MASK = $(PYTHON) scripts/capture_mask.py --top-netlist $(TOP_BUILD)/$(TO
   --sources $(TOP_SDC_DIRS) $(TILE_SDC_DIR) --sta $(TOP_STA)
 CAPTURE_MASK_LIST := $(TOP_HANDOFF)/capture_mask.txt
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-cases view-corners
 
 handoff: tile-handoff top-handoff | $(CHECK_BUILD)
 	mkdir -p $(HANDOFF_BUILD)
@@ -232,16 +235,20 @@ handoff: tile-handoff top-handoff | $(CHECK_BUILD)
 	    VIEW_LEF=$(TILE_HANDOFF)/$(TILE_TOP).lef $(VIEW_CHECK) &&\
 	  VIEW_LIBERTY=$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib VIEW_CELL=$(TOP_DESIGN) VIEW_UNTIMED="$(TOP_UNTIMED)" \
 	    VIEW_LEF=$(TOP_HANDOFF)/$(TOP_DESIGN).lef $(VIEW_CHECK) &&) true) | tee $(HANDOFF_BUILD)/timing_views.txt
+	($(CORNER_CHECK) --cell $(TILE_TOP) --views $(foreach corner,$(HANDOFF_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib) &&\
+	  $(CORNER_CHECK) --cell $(TOP_DESIGN) --views $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).lib)) \
+	  | tee $(HANDOFF_BUILD)/view_corners.txt
 	$(CAPTURE_MASK) $(foreach mode,$(TOP_MODES),--mode $(mode)=$(TOP_SDC_DIRS)/$(mode).sdc) \
 	  --work $(HANDOFF_BUILD)/capture_mask --output $(CAPTURE_MASK_LIST) | tee $(HANDOFF_BUILD)/capture_mask.txt
 	@echo "handoff: views of $(TILE_TOP) in $(TILE_HANDOFF), of $(TOP_DESIGN) in $(TOP_HANDOFF)"
 
 # Each check must fail on a good view with one deliberate edit: the abstract without one pin or with an
-# obstruction inside the notch, a timing view whose output lost its arcs, and a mode whose two exceptions
-# match no register and no path (tests/cases/capture_mask_unmatched.sdc). Exit code 1 is a failed check.
+# obstruction inside the notch, a timing view whose output lost its arcs, a fast view that carries the slow
+# corner's delays, and a mode whose two exceptions match no register and no path
+# (tests/cases/capture_mask_unmatched.sdc). Exit code 1 is a failed check.
 HANDOFF_CASE := $(HANDOFF_BUILD)/cases
 
-handoff-cases: handoff
+handoff-cases: handoff view-corners
 	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	sed '/^  PIN ack_nak\[0\]$$/,/^  END ack_nak\[0\]$$/d' $(TOP_HANDOFF)/$(TOP_DESIGN).lef > $(HANDOFF_CASE)/pin_dropped.lef
 	status=0; $(TOP_ABSTRACT_CHECK) --abstract $(HANDOFF_CASE)/pin_dropped.lef > $(HANDOFF_CASE)/pin_dropped.txt \
@@ -265,7 +272,22 @@ handoff-cases: handoff
 	grep -q '^FAIL tests/cases/capture_mask_unmatched.sdc:6 set_false_path matches no path' \
 	  $(HANDOFF_CASE)/capture_mask_unmatched.txt
 	test ! -e $(HANDOFF_CASE)/capture_mask.txt
-	@echo "handoff_cases: the dropped pin, the blocked notch, the cut arcs and the unmatched exceptions failed as they must"
+	@echo "handoff_cases: the dropped pin, the blocked notch, the cut arcs, the slow delays in the fast view and the unmatched exceptions failed as they must"
+
+# VIEW CORNERS
+# The tile is routed in CI too, so the corner order of its views runs there, with the tile's SS view given
+# as its FF view, which must fail.
+VIEW_CORNERS := $(CHECK_BUILD)/view_corners
+
+view-corners: tile-handoff | $(CHECK_BUILD)
+	rm -rf $(VIEW_CORNERS) && mkdir -p $(VIEW_CORNERS)
+	$(CORNER_CHECK) --cell $(TILE_TOP) --views $(foreach corner,$(HANDOFF_CORNERS),$(TILE_HANDOFF)/$(TILE_TOP)_$(corner).lib)
+	cp $(TILE_HANDOFF)/$(TILE_TOP)_SS.lib $(VIEW_CORNERS)/slow_as_fast.lib
+	status=0; $(CORNER_CHECK) --cell $(TILE_TOP) --views $(TILE_HANDOFF)/$(TILE_TOP)_SS.lib $(TILE_HANDOFF)/$(TILE_TOP)_TT.lib \
+	  $(VIEW_CORNERS)/slow_as_fast.lib > $(VIEW_CORNERS)/slow_as_fast.txt || status=$$?; test $$status -eq 1
+	grep -q '^FAIL cru_tile corners: cong_out\[0\] clock to output, fastest: FF [0-9.]* ps is not below TT' \
+	  $(VIEW_CORNERS)/slow_as_fast.txt
+	@echo "view_corners: the tile's views are in corner order, and its SS view as the FF view failed as it must"
 
 # MODELS
 model:

@@ -62,11 +62,29 @@ The top's abstract is the bounding box of the L-shaped die (290.520 x 509.220 um
    * - ``scripts/check_timing_view.tcl``
      - Each of the six Liberty views reads in OpenSTA, every port but the clocks and those held by case analysis (``scan_en``, and ``scan_mode`` at the top) ends at least one arc, and the ports equal the abstract's signal pins
      - The top's SS view with the arcs of ``dec_valid[3]`` removed
+   * - ``scripts/check_view_corners.py``
+     - Each level's three Liberty views are in corner order: every output's fastest and slowest clock-to-output delay at zero slew and load, and each clock's tree path, is shorter at TT than at SS and at FF than at TT
+     - The tile's SS view given as its FF view, the fault of a view written with several corners loaded
    * - ``scripts/capture_mask.py``
      - Every exception of both levels is read in some mode, its objects exist, and it reaches at least one capture point
      - ``tests/cases/capture_mask_unmatched.sdc``, whose two exceptions name no register and no path
 
-In the clean-checkout run of release 1.1 (commit e12f38b, the design of e14218e), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner. The top's views are written from constraints without port drivers, and its layout's last hold repair at FF is made on those constraints, so that a port driven harder than the specification's BUFx4 keeps hold: the session that wrote the FF view found +5.7 ps of hold at worst.
+In the clean-checkout run of release 1.1 (commit e12f38b, the design of e14218e), both abstracts passed with 1,090 tile pins and 6,717 top pins, and the top's supply pins held 96 VDD, 39 VDD_SW and 191 VSS straps. Every timing view passed: the tile's 1,090 ports with 1,087 timed (2,182 arc sets) and the top's 6,717 with 6,713 timed (13,437 arc sets) at each corner. The corner check, run afterwards on that build's views, found both levels in corner order, with these ranges over the outputs and clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock to output, SS / TT / FF (ps)
+     - Clock tree path, SS / TT / FF (ps)
+   * - ``cru_tile``, 277 outputs
+     - 157 to 308 / 109 to 219 / 82 to 168
+     - 41 to 158 / 31 to 122 / 26 to 102
+   * - ``cru_top``, 1,910 outputs
+     - 394 to 779 / 290 to 575 / 229 to 464
+     - 234 to 429 / 182 to 320 / 152 to 264
+
+The top's views are written from constraints without port drivers, and its layout's last hold repair at FF is made on those constraints, so that a port driven harder than the specification's BUFx4 keeps hold: the session that wrote the FF view found +5.7 ps of hold at worst.
 
 Constraints
 -----------

@@ -491,3 +491,8 @@ Own scripts in the same run, all passing, with the release build's figures:
 - IR budget at 1.25 times full load, both levels summed: VDD 2.597%, VDD_SW 2.294%, VDD with VDD_SW off 2.515%, VSS 1.909%.
 
 The hand-off gave the same views as the release build: 1,090 tile pins and 6,717 top pins in the abstracts, six timing views with 2,182 and 13,437 arc sets, +5.7 ps of hold at worst in the session that wrote the top's FF view, and 6,075 registers and 2 ports in the capture-mask list. The IR maps in ``doc/`` are redrawn from this run.
+
+A view written with several corners loaded gets the slow corner's delays at the fast corner and so hides hold misses at the next level up. Each view here is written in a session with one corner loaded, and ``make handoff`` now also holds each level's three views to their corner order (``scripts/check_view_corners.py``), and ``make test`` the tile's, whose views CI routes. Run afterwards on this build's views, it passed at both levels, and it failed as it must with the tile's SS view given as the FF view::
+
+   PASS cru_tile corners: 277 outputs and 4 clock tree paths faster at each faster corner; SS clock to output 156.95 to 307.69 ps, clock tree 41.09 to 158.1 ps; TT clock to output 109.15 to 218.5 ps, clock tree 31.42 to 122.18 ps; FF clock to output 81.76 to 167.69 ps, clock tree 25.91 to 101.91 ps
+   PASS cru_top corners: 1910 outputs and 4 clock tree paths faster at each faster corner; SS clock to output 394.37 to 779.01 ps, clock tree 234.3 to 429.49 ps; TT clock to output 289.85 to 575.28 ps, clock tree 182.46 to 320.39 ps; FF clock to output 229 to 463.59 ps, clock tree 152.31 to 263.67 ps

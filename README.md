@@ -58,7 +58,7 @@ Closed:
 - The project's own scripts in each of those runs: flat timing across the hierarchy in every mode at SS and FF, with the collect-to-table paths and the port links, the floorplan and scan target check (15 items at the tile, 32 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load.
 - The east port links, which sign-off judged through the tile's view 19 ps more favourably than flat timing through the tile's cells: the ECO now clocks a tile later while its links keep under 42 ps through its view, which took flat setup at SS from -0.9 to +6.3 ps, +4.1 ps after the last hold repair (`runs/closure.rst`, trial 4).
 - Global routing of the top before detailed routing without overflow, and no router violation after it.
-- Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, and the ATPG capture-mask list, each view read back by an own check that fails on a bad copy. The integration notes give the views, the exceptions with their reasons, clocks, resets, power, scan and masking.
+- Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, and the ATPG capture-mask list, each view read back by an own check that fails on a bad copy. Each level's three timing views are also held to their corner order, so that a fast view with slow delays, which would hide hold misses at the next level, fails the hand-off. The integration notes give the views, the exceptions with their reasons, clocks, resets, power, scan and masking.
 - IR maps at 1.25 times full load of VDD, VDD_SW and VSS at the top, VDD with VDD_SW off, and the tile, each with its worst point (`doc/ir_*.png`).
 
 Open and weaknesses:
@@ -93,6 +93,6 @@ Open and weaknesses:
 
 ## Commands
 
-`make test` is the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check, the tile flow through placement with its equivalence proof, the early constraint checks of both levels on the routed tile's views, and the own checks' failing cases. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile and then of the top (`SIGNOFF_FLAGS=--record` records their figures, and `--release` runs the release bars, each in a run of its own), and then the project's own scripts. `make handoff` writes and checks every hand-off view of both levels and the capture-mask list from the final databases (`doc/integration.rst`), and `make handoff-cases` shows each of its checks failing on a bad view. `make model` runs the retry models.
+`make test` is the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check, the tile flow through placement with its equivalence proof, the early constraint checks of both levels on the routed tile's views, the corner order of those views, and the own checks' failing cases. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile and then of the top (`SIGNOFF_FLAGS=--record` records their figures, and `--release` runs the release bars, each in a run of its own), and then the project's own scripts. `make handoff` writes and checks every hand-off view of both levels and the capture-mask list from the final databases (`doc/integration.rst`), and `make handoff-cases` shows each of its checks failing on a bad view. `make model` runs the retry models.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools listed in `tools/README.rst` (synthesis, layout, simulation and equivalence), with OpenROAD, OpenSTA, Verilator, KLayout and the ASAP7 platform under `$FLOW_HOME`. Build outputs go to `build/`, which may be a link to a cache folder.
