@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone. Row 22 comes from a review of test time after the RTL freeze, and its fix is a later RTL change.
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone. Row 22 comes from a review of test time after the RTL freeze, and its fix is a later RTL change. Rows 23 to 28 come from the review of ECO 1 (section Review of ECO 1, after release 1.1).
 
 Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
 
@@ -127,3 +127,48 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
      - Floorplan check items ``scan/length`` and ``scan/group_*`` on both levels, with the case of uneven chains that must fail, and the scan shift simulation of every chain.
 
 The first review also recomputed, and found to close, the request pipeline timing, the port and decision widths, the west and north pin counts, the die and notch proportions, the M7 capacity over column 0, the buffered wire delay against the 400, 450 and 500 ps budgets, and the east margin's track count (about 53%). With six candidates the east margin carries 1,488 port links instead of 1,200, which filled 70% of its tracks and left routing errors at the south pin block in a trial route, so it was widened from 35 um to 49 um.
+
+Review of ECO 1, after release 1.1
+----------------------------------
+
+ECO 1 makes a port with an error flag set report congestion 7, and it changes the architecture after release 1.1, so it was reviewed in the same way. There was one reader, who had the requirements, the plan with the change, and the interface and specification of release 1.1. The review found four faults of severity A and two of severity B. It found none in scan, the timing exceptions, hold or equivalence, and the congestion budget holds for an error flag as the specification derives it (section Latency budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 5 34 23
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The clear rule returned a port that still had a flag. With ``ack_window`` set, a clear that lands at edge C while a new out-of-window ACK arrives in cycle C-1 leaves the flag set, but the plan returned the computed value at C+2. A clear of one of two set flags did the same.
+     - A
+     - The computed value returns at C+2 only if, after edge C, the port is enabled and all three flags are 0.
+     - Tile bench ``error_clear``, a clear with another flag still set. Tile bench ``error_race`` (row 28).
+   * - 24
+     - Re-enabling no longer returns a port to routing. A driver of release 1.1 disables, reprograms and re-enables port 9 without writing ``STATUS``. The stale flag keeps the port at 7, and no new flag tells software why.
+     - A
+     - The enable sequence clears ``STATUS`` before it sets the enable. This is the one change to software's sequences, and the interface specification and the integration notes state it.
+     - Tile bench ``error_reenable``, a re-enable with a flag still set and then the clear.
+   * - 25
+     - The frozen targets forbade the fill removal that the ECO needs. Every free site of the released tile holds fill or decap, so with fill locked the new gates have no site, and removing fill broke the target that no cell of the released database is removed.
+     - A
+     - Fill is removed only where the new gates go, and the rest of each gap is filled again. Sign-off's frozen placement item leaves fill cells out, so the removal breaks no target, and an exception for a removed fill cell would match no change and fail the check. The tile ECO's configuration therefore lists none and gives the reason, and the ECO's report of changes names every fill cell it removed.
+     - The tile ECO's sign-off check ``frozen`` (no cell moved or removed) and its goals on the frozen figures.
+   * - 26
+     - If the change lived only in the ECO patch, the interface in the repository would not describe the delivered block, and a bench written from it would expect routes to keep choosing an error port.
+     - A
+     - The interface and the specification are edited in place and name release 1.2 wherever a rule changed. The patch in ``eco/`` carries only the RTL, the reference model and both testbenches.
+     - The interface and the specification at release 1.2. Tile bench ``error_flags``, each flag alone in mid-traffic. Top bench ``error_route``, in which routes leave an error port within the congestion budget and return after the clear.
+   * - 27
+     - Two of the planned runs cannot run in the tile bench, which has no clamp and drives the tile's congestion table itself.
+     - B
+     - The case of a flag at the clamp edge and the case of a request in the first cycle after the port returns move to the top bench.
+     - Top bench ``error_clamp``, a flag on a port of tiles 4 to 7 at the clamp edge. Top bench ``error_return``, a request in the first cycle after the port returns.
+   * - 28
+     - A run cannot aim a clear and an error at the same edge, because the edge at which a ring write lands cannot be predicted. RTL in which the clear wins passes a single try.
+     - B
+     - The race is repeated with identical ring timing and the error at every offset at which the write can land. Exactly one offset must keep the port at 7 throughout.
+     - Tile bench ``error_race``.

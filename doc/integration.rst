@@ -3,6 +3,15 @@ Integration notes
 
 These notes are for the chip team that places ``cru_top``. The ports, registers and cycle rules are in *Interface of the credit, retry and congestion unit*, and the floorplan, clocking and power plan in the specification.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of release 1.1. A port with any error flag of its ``STATUS`` register set reports congestion 7, as a disabled port does, so routes in every tile leave it within the congestion budget and come back to it after software clears the flag (interface specification, section Congestion value).
+
+The enable sequence is the one change to software's sequences. Software writes the port's limits, then writes ``STATUS`` with 1 in bits [2:0] to clear ``cred_underflow``, ``overrun`` and ``ack_window``, and then sets ``PORT_CTRL.enable``. A driver of release 1.1 that disables and re-enables a port without the clear leaves the port at 7 whenever a flag was set before the disable, and the port stays at 7 until a clear leaves every flag at 0.
+
+Release 1.2 is an ECO on the layout of release 1.1. It adds no register, port or flop. The tile keeps its pins, its outline, its scan chains and the timing arcs at its ports, and its new gates take sites freed of fill while every other cell keeps its place. The top keeps its pins, its outline and its scan chains and takes the new tile views. The hand-off views of release 1.2 are those of the ECO design at both levels.
+
 Hand-off views
 --------------
 
@@ -317,7 +326,7 @@ Sequencing
 
 The sequencer steps the group through power-up and power-down on ``core_clk`` (interface specification, section Switched group and power sequencing):
 
-- Power-up starts when software sets ``group_on``. The sequencer raises ``pwr_sw_req`` and waits for the synchronized ``pwr_sw_good`` and then ``SETTLE`` cycles (1,024 at reset). It runs the group's clocks for 16 cycles with the resets held, releases the clamps, and releases the resets for 16 cycles before the ring master leaves bypass between packets. Software then writes the limits and sets the port enables.
+- Power-up starts when software sets ``group_on``. The sequencer raises ``pwr_sw_req`` and waits for the synchronized ``pwr_sw_good`` and then ``SETTLE`` cycles (1,024 at reset). It runs the group's clocks for 16 cycles with the resets held, releases the clamps, and releases the resets for 16 cycles before the ring master leaves bypass between packets. Software then writes the limits, clears ``STATUS`` and sets the port enables.
 - Power-down starts when software clears ``group_on``. The fence holds for ``DRAIN`` cycles (64 at reset, at least 8), the ring master enters bypass, resets and clamps are asserted for 4 cycles, the clocks stop for 4 cycles, and ``pwr_sw_req`` falls.
 
 The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks. While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.

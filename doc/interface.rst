@@ -1,7 +1,7 @@
 Interface of the credit, retry and congestion unit
 ==================================================
 
-The unit is seen at two levels. ``cru_top`` is the block that chip integration places, and ``cru_tile`` is the hardened partition that ``cru_top`` holds eight times. Tile ``k`` serves global ports ``8k`` to ``8k+7``. This document gives every port, register and rule that a testbench needs. Port-indexed buses are packed with port 0 in the least significant field, and a field of ``W`` bits for port ``p`` is ``bus[p*W +: W]``. Per-candidate fields are packed by port and then by candidate, so candidate ``c`` of port ``p`` is at index ``p*CANDIDATES + c``.
+The unit is seen at two levels. ``cru_top`` is the block that chip integration places, and ``cru_tile`` is the hardened partition that ``cru_top`` holds eight times. Tile ``k`` serves global ports ``8k`` to ``8k+7``. This document gives every port, register and rule that a testbench needs, as they stand in release 1.2. Where a rule changed from release 1.1, the text says so. Port-indexed buses are packed with port 0 in the least significant field, and a field of ``W`` bits for port ``p`` is ``bus[p*W +: W]``. Per-candidate fields are packed by port and then by candidate, so candidate ``c`` of port ``p`` is at index ``p*CANDIDATES + c``.
 
 ``CANDIDATES`` is set in ``cru_pkg`` and is 6.
 
@@ -88,7 +88,7 @@ At each edge, for each VC of an enabled port:
 - A launch on a VC whose count is already 127 is dropped and ``STATUS.overrun`` is set. A launch and a return on that VC in one cycle leave it at 127 and also set ``STATUS.overrun``. A launch on a VC that had ``link_vc_avail`` low two cycles earlier is counted normally and also sets ``STATUS.overrun``.
 - ``link_vc_avail[v]`` registered at edge N is 1 when ``limit[v] - out[v] - inflight[v] > 0``, where ``out[v]`` is the count taken at edge N and ``inflight[v]`` is 1 if ``link_vc_avail[v]`` was 1 at edge N-1, else 0. The subtraction is signed, so a limit below the count gives 0.
 
-A disabled port (``PORT_CTRL.enable`` = 0) holds every count at 0, drives ``link_vc_avail`` and ``link_tx_allow`` to 0, and ignores returns, launches, ACKs and NAKs without flagging them. Enabling a port starts from zero counts. Software writes the limits first and then sets the enable. A written limit, depth or enable is used by the port logic from the edge after the register loads it. Because the write crosses from ``ring_clk``, that edge cannot be predicted from the host port, so a testbench must accept either value around a write. A new limit below the count drives the VC's ``link_vc_avail`` to 0 until returns bring the count below the limit.
+A disabled port (``PORT_CTRL.enable`` = 0) holds every count at 0, drives ``link_vc_avail`` and ``link_tx_allow`` to 0, and ignores returns, launches, ACKs and NAKs without flagging them. Enabling a port starts from zero counts. Software writes the limits first, then writes ``STATUS`` with 1 in bits [2:0] to clear the three error flags, and then sets the enable. The clear is part of the sequence from release 1.2, because a flag left from before the port was disabled now holds its congestion value at 7 (section Congestion value). A written limit, depth or enable is used by the port logic from the edge after the register loads it. Because the write crosses from ``ring_clk``, that edge cannot be predicted from the host port, so a testbench must accept either value around a write. A new limit below the count drives the VC's ``link_vc_avail`` to 0 until returns bring the count below the limit.
 
 The deficit of a port is the sum of ``out[v]`` over its eight VCs (0 to 1016).
 
@@ -114,11 +114,20 @@ The link layer keeps to these rules, which the testbench's link model follows:
 Congestion value
 ~~~~~~~~~~~~~~~~
 
-Each port's congestion value is 3 bits. Values 0 to 6 rank a live port. 7 means unavailable: the port is disabled, its tile is in reset, or the top has clamped it off. The quantizer computes
+Each port's congestion value is 3 bits. Values 0 to 6 rank a live port, which is a port that is enabled and has all three error flags of ``STATUS`` (``cred_underflow``, ``overrun``, ``ack_window``) at 0. 7 means unavailable: the port is disabled or has an error flag set, its tile is in reset, or the top has clamped it off. The quantizer computes
 
     ``score = QUANT_WEIGHT * deficit + occupancy``
 
-and the value is the number of the six thresholds ``THRESH[i]`` with ``score >= THRESH[i]`` (0 to 6). ``cong_out`` at edge k+2 is computed from the counters taken at edge k. It is 7 while the port is disabled (from the second edge after the enable clears) and while the tile is in reset.
+and the value is the number of the six thresholds ``THRESH[i]`` with ``score >= THRESH[i]`` (0 to 6). ``cong_out`` at edge k+2 is computed from the counters taken at edge k if the port was live after edge k, and is 7 otherwise. It is also 7 while the tile is in reset. A port that is disabled therefore reads 7 from the second edge after the enable clears.
+
+From release 1.2 the error flags take a port out of routing in the same way. In release 1.1 they had no effect on the congestion value.
+
+- A flag set at edge F gives ``cong_out`` = 7 from edge F+2.
+- A clear of ``STATUS`` that lands at edge C returns the computed value at edge C+2 only if, after edge C, the port is enabled and all three flags are 0. A clear that leaves another flag set keeps the port at 7.
+- A flag that is set and cleared in the same cycle stays set (section Tile registers), so a clear that lands at the same edge as a new error of that kind keeps the port at 7.
+- A port that is enabled while a flag is still set, such as one disabled and enabled again without the clear, stays at 7 until a clear lands that leaves every flag at 0.
+
+The flags change only the congestion value. The port's counters, its retry tracker, its link outputs and its own route requests go on as for any enabled port.
 
 Route requests and decisions
 ----------------------------
@@ -304,7 +313,7 @@ All tile registers are in the ``core_clk`` domain, written and read through the 
      - 0
      - Read only. Outstanding counts of port p, VCs 4h to 4h+3.
 
-``STATUS`` bits: [0] ``cred_underflow`` (sticky), [1] ``overrun`` (sticky), [2] ``ack_window`` (sticky), [6:4] congestion value, [15:8] occupancy, [23:16] ``next_seq``, [31:24] ``oldest``. A sticky flag that is set and cleared in the same cycle stays set. A write to a read-only field is ignored without an error.
+``STATUS`` bits: [0] ``cred_underflow`` (sticky), [1] ``overrun`` (sticky), [2] ``ack_window`` (sticky), [6:4] congestion value, [15:8] occupancy, [23:16] ``next_seq``, [31:24] ``oldest``. A sticky flag that is set and cleared in the same cycle stays set. From release 1.2 any set flag holds the port's congestion value at 7 (section Congestion value). A write to a read-only field is ignored without an error.
 
 Unused bits read as 0. A write response returns the data as written.
 

@@ -5,6 +5,8 @@ The unit keeps link credits and link-level retry state for the 64 ports of the s
 
 Ports, registers and the cycle rules that a testbench checks are given in *Interface of the credit, retry and congestion unit*, which is binding, and this document does not repeat them.
 
+This document describes release 1.2. It changes one rule of release 1.1, so that a port with an error flag set reports congestion 7 as a disabled port does. The change is made as an ECO on the layout of release 1.1 and adds no register, port or flop, so the pins, both outlines and the scan chains below are those of release 1.1.
+
 Tile
 ----
 
@@ -24,7 +26,7 @@ A tile holds eight copies of the per-port units and one copy of the rest.
      - ``next_seq`` and ``oldest``, the ACK and NAK window checks, the one-cycle replay request and ``link_tx_allow``.
    * - ``congestion_quantizer``
      - port
-     - Weighted deficit plus replay occupancy against six thresholds, registered as 0 to 6. The value 7 marks an unavailable port.
+     - Weighted deficit plus replay occupancy against six thresholds, registered as 0 to 6. The value 7 marks an unavailable port. A ``live`` register chooses between the two. It follows the port's enable and, from release 1.2, is 0 while any of the port's three ``STATUS`` error flags is set.
    * - ``congestion_table``
      - tile
      - The 64 broadcast values, registered at the tile edge.
@@ -61,6 +63,8 @@ Both latencies are counted in core cycles to the allocator's sampling edge, the 
      - 6
 
 Each path had one spare stage, and the top's decision register uses both, because the decisions of the far tiles cannot reach the notch edges within the port budget (section Port budgets). Both paths are now at their limits, so no stage can be added to either. At the tile's own ports a decision is registered at N+2, and the tile testbench counts 3 cycles to the edge after it.
+
+From release 1.2 an error flag also travels the congestion path. It passes the ``live`` register as the enable does, so a flag set at edge F shows on ``cong_out`` two edges later, is in every table at F+4 and reaches the allocator at F+8. That is six cycles after ``cong_out`` shows it, within the congestion budget, so routes in every tile leave an error port within the budget and return by the same path after the clear.
 
 The testbenches report the latencies as ``decision_latency_cycles`` and ``congestion_latency_cycles`` from the sustained workload, together with ``decisions_per_port_cycle`` and ``credit_updates_per_port_cycle``.
 
@@ -353,7 +357,7 @@ Power sequencing
 
 The sequencer's states, outputs and registers are given in the interface specification, section Switched group and power sequencing. In outline:
 
-- Power-up requests VDD_SW, waits for the synchronized power good and ``SETTLE`` cycles (1,024 at reset, about 1 us), runs the group's clocks for 16 cycles with resets held, releases the clamps, releases the resets for 16 cycles, and then lets the ring master leave bypass between packets. Software then writes the limits and sets the port enables.
+- Power-up requests VDD_SW, waits for the synchronized power good and ``SETTLE`` cycles (1,024 at reset, about 1 us), runs the group's clocks for 16 cycles with resets held, releases the clamps, releases the resets for 16 cycles, and then lets the ring master leave bypass between packets. Software then programs the ports and enables them by the enable sequence of the interface specification (section Credit counters).
 - Power-down fences the group for ``DRAIN`` cycles (64 at reset, at least 8), enters ring bypass, asserts resets and clamps for 4 cycles, stops the clocks for 4 cycles and drops the request.
 
 The 16 clocked cycles before the clamps release give every flop of the group at least three ``ring_clk`` edges in reset, since synchronous resets need clock edges. The 16 cycles after the release cover the group's ring reset release through its two-stage ``ring_clk`` synchronizer (at most 12 ns) before the ring master rejoins the group.
