@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include eco/eco1.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -17,10 +18,11 @@ CHECK_BUILD ?= build/check
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
+.PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-frozen signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases view-corners
+test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases view-corners \
+  eco1-function eco1-xprop eco1-tile
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -200,6 +202,8 @@ ir-cases: | $(CHECK_BUILD)
 	@echo "ir_cases: the whole inputs passed, the cut voltage file, zero load and cut switched-off report failed as they must"
 
 # HAND-OFF
+# make handoff writes and checks the views of the delivered design, the ECO's (eco/eco1.mk), and
+# handoff-views those of whatever build folders it is given, release 1.1's by default.
 # Every view of both levels comes from the final databases into each level's hand-off folder. Each level's
 # abstract is read back against its DEF, and every timing view must read in the timer with an arc at every
 # port but those held by case analysis in the views' constraints (scan_en, and scan_mode at the top). Each
@@ -222,9 +226,11 @@ CAPTURE_MASK = $(PYTHON) scripts/capture_mask.py --top-netlist $(TOP_BUILD)/$(TO
   --sources $(TOP_SDC_DIRS) $(TILE_SDC_DIR) --sta $(TOP_STA)
 CAPTURE_MASK_LIST := $(TOP_HANDOFF)/capture_mask.txt
 
-.PHONY: handoff handoff-cases view-corners
+.PHONY: handoff handoff-views handoff-cases view-corners
 
-handoff: tile-handoff top-handoff | $(CHECK_BUILD)
+handoff: eco1-handoff
+
+handoff-views: tile-handoff top-handoff | $(CHECK_BUILD)
 	mkdir -p $(HANDOFF_BUILD)
 	$(ABSTRACT_CHECK) --def $(TILE_BUILD)/$(TILE_TOP).def --lef $(ASAP7_TECH_LEF) $(TILE_LAYOUT_LEFS) \
 	  --abstract $(TILE_HANDOFF)/$(TILE_TOP).lef --top-layer $(TILE_MAX_LAYER) --supply VDD,VSS --supply-layers M6 \
@@ -248,7 +254,7 @@ handoff: tile-handoff top-handoff | $(CHECK_BUILD)
 # (tests/cases/capture_mask_unmatched.sdc). Exit code 1 is a failed check.
 HANDOFF_CASE := $(HANDOFF_BUILD)/cases
 
-handoff-cases: handoff view-corners
+handoff-cases: handoff-views view-corners
 	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	sed '/^  PIN ack_nak\[0\]$$/,/^  END ack_nak\[0\]$$/d' $(TOP_HANDOFF)/$(TOP_DESIGN).lef > $(HANDOFF_CASE)/pin_dropped.lef
 	status=0; $(TOP_ABSTRACT_CHECK) --abstract $(HANDOFF_CASE)/pin_dropped.lef > $(HANDOFF_CASE)/pin_dropped.txt \
@@ -308,7 +314,11 @@ top-sources: top-floorplan
 signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
-signoff:
+# The delivered design is release 1.1 with ECO 1 (eco/eco1.mk), so make signoff rebuilds the release and
+# signs off the ECO's levels. signoff-frozen signs off release 1.1 alone.
+signoff: eco1-signoff
+
+signoff-frozen:
 	status=0; $(MAKE) -j 2 signoff-top || status=1; \
 	  $(MAKE) -k top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim || status=1; \
 	  exit $$status
