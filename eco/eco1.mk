@@ -53,7 +53,7 @@ eco1-tile-layout: tile-final
 # The release's recipes run on the ECO's build folder. Everything before the routed stage is the ECO's own,
 # so make is told not to remake it.
 ECO1_TOP := build/eco1/top
-ECO1_CHECK := $(CHECK_BUILD)/eco1
+ECO1_CHECK = $(CHECK_BUILD)/eco1
 ECO1_VARS = TILE_BUILD=$(ECO1_TILE) TOP_BUILD=$(ECO1_TOP) TOP_TILE_HANDOFF=$(ECO1_TILE)/handoff \
   TOP_TILE_GDS=$(ECO1_TILE)/cru_tile.gds CHECK_BUILD=$(ECO1_CHECK) TILE_RTL="$(ECO1_TILE_RTL)" \
   TOP_RTL="$(ECO1_TOP_RTL)" TOP_SIGNOFF_POWER=build/signoff/cru_top_eco1/power/instances.tsv \
