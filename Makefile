@@ -17,6 +17,9 @@ SIGNOFF_FLAGS ?=
 CHECK_BUILD ?= build/check
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+# The released RTL keeps its bench and coverage in CI. Its mutants were all caught at release 1.1, and CI
+# draws them on the patched RTL, which is the delivered design (eco1-function).
+FROZEN_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-frozen signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
@@ -29,8 +32,8 @@ $(CHECK_BUILD):
 
 # FUNCTION
 function: | $(CHECK_BUILD)
-	$(SIGNOFF) run signoff/cru_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_tile-function
-	$(SIGNOFF) run signoff/cru_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_top-function
+	$(SIGNOFF) run signoff/cru_tile.toml --only $(FROZEN_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_tile-function
+	$(SIGNOFF) run signoff/cru_top.toml --only $(FROZEN_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_top-function
 
 # FOUR-STATE RESET CHECK
 # Each level runs from registers at X through reset and must show no control output unknown afterwards.

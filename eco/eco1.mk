@@ -122,11 +122,16 @@ eco1-handoff: eco1-top
 	$(MAKE) $(ECO1_VARS) $(ECO1_DONE) handoff-views
 
 # FUNCTION ON THE PATCHED COPY
-.PHONY: eco1-function eco1-xprop
+.PHONY: eco1-function eco1-function-tile eco1-function-top eco1-xprop
 
-eco1-function: eco1-source
+eco1-function: eco1-function-tile eco1-function-top
+
+eco1-function-tile: eco1-source
 	mkdir -p $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_tile_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_tile_eco1-function
+
+eco1-function-top: eco1-source
+	mkdir -p $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top_eco1.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_top_eco1-function
 
 # FOUR-STATE RESET CHECK ON THE PATCHED COPY
