@@ -24,8 +24,9 @@ FROZEN_FUNCTION_CHECKS ?= lock,design,bench,coverage
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-frozen signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-test: function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases view-corners \
-  eco1-function eco1-xprop eco1-tile
+# The patched top's mutants are the longest job, so make starts them first.
+test: eco1-function-top function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases \
+  view-corners eco1-function-tile eco1-xprop eco1-tile
 
 $(CHECK_BUILD):
 	mkdir -p $@
