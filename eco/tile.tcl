@@ -10,12 +10,10 @@ foreach {layer adjustment} $flow(route_adjustment) {
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(ECO_GATE)]
 set gate_width [$gate_master getWidth]
-set site_width [[lindex [$block getRows] 0] getSpacing]
 
 # LIVE REGISTERS AND ERROR FLAGS
 # The database keeps the netlist's escaped names, with a backslash before
-# each bracket.
-# The flags of port p are the status register's bits 3p to 3p+2 (underflow,
+# each bracket. The flags of port p are the status register's bits 3p to 3p+2 (underflow,
 # overrun, ack window). The flops keep the complement on QN, so each port's
 # gate is an AND of the old next state and the three QN outputs.
 set ports {}
