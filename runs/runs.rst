@@ -204,3 +204,14 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 3,823.3 tile
      - ``closure.rst``
+   * - ECO 1, release 1.2
+     - a5f4888
+     - both
+     - release 1.1 rebuilt from a fresh clone, the tile ECO to GDS, the top's final timing, GDS and views on the ECO tile, recorded whole sign-off of both ECO levels, release runs, own scripts, hand-off views
+     - +13.6 tile, +21.5 top
+     - 0
+     - +10.0 tile, +11.0 top (FF)
+     - not reported by the incremental route
+     - 0
+     - 3,824.1 tile
+     - ``eco1.rst``
