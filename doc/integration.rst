@@ -10,7 +10,7 @@ Release 1.2 changes one rule of release 1.1. A port with any error flag of its `
 
 The enable sequence is the one change to software's sequences. Software writes the port's limits, then writes ``STATUS`` with 1 in bits [2:0] to clear ``cred_underflow``, ``overrun`` and ``ack_window``, and then sets ``PORT_CTRL.enable``. A driver of release 1.1 that disables and re-enables a port without the clear leaves the port at 7 whenever a flag was set before the disable, and the port stays at 7 until a clear leaves every flag at 0.
 
-Release 1.2 is an ECO on the layout of release 1.1. It adds no register, port or flop. The tile keeps its pins, its outline, its scan chains and the timing arcs at its ports, and its new gates take sites freed of fill while every other cell keeps its place. The top keeps its pins, its outline and its scan chains and takes the new tile views. The hand-off views of release 1.2 are those of the ECO design at both levels.
+Release 1.2 is an ECO on the layout of release 1.1. It adds no register, port or flop. The tile keeps its pins, its outline, its scan chains and the timing arcs at its ports, and its new gates take sites freed of fill while every other cell keeps its place. The top keeps its pins, its outline and its scan chains and takes the new tile views. The hand-off views of release 1.2 are those of the ECO design at both levels, written and checked by ``make handoff``. Figures below that name the clean-checkout run of release 1.1 are that build's. The ECO leaves the top's database as it is. It moves the tile's output arcs by at most 2 ps and its input setup and hold arcs by at most 0.8 ps at SS, except the hold arc of ``core_rst_n``, which falls by 6.3 ps because the reset now reaches the ``live`` registers through the new gates. The ECO's hand-off figures are given in ``runs/eco1.rst``.
 
 Hand-off views
 --------------
@@ -406,4 +406,4 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
 Known limits of this release
 ----------------------------
 
-Both levels give SIGNOFF PASS in all three modes, recorded and in the release run, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Its margins are thin: +4.1 ps of setup at SS in ``func`` on the east links into tile 6 and +6.3 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +18.6 ps at worst in flat timing, and the top's worst hold in sign-off is +11.0 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.
+Both ECO levels of release 1.2 give SIGNOFF PASS in all three modes, recorded and in the release run, as both levels of release 1.1 did, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Its margins are thin: +3.9 ps of setup at SS in ``func`` on the east links into tile 6 and +6.2 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +17.1 ps (``func_swoff``) and +18.8 ps (``func``) at worst in flat timing, and the top's worst hold in sign-off is +11.0 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.
