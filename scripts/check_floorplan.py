@@ -65,6 +65,12 @@ def arguments():
     parser.add_argument("--scan-spread", type=float, default=0.10)
     parser.add_argument("--block-def", metavar="DEF",
                         help="placed DEF of the block that the chains pass, traced for the flops each block chain adds")
+    parser.add_argument("--spares", action="store_true",
+                        help="check the spare cell groups, their share of the own instances and their reach")
+    parser.add_argument("--spare-distance", type=float, metavar="UM",
+                        help="farthest Manhattan distance from a logic cell to a group centre on its supply")
+    parser.add_argument("--spare-share", metavar="LOWEST,HIGHEST",
+                        help="share of the spare and tie cells in the level's own placed instances")
     return parser.parse_args()
 
 
@@ -554,7 +560,7 @@ def follow_chain(block, chain, through):
             loads = scan_loads(output_net(element), through)
 
 
-def check_scan(block, chains, clocks, unscanned, through, blocks, flopless, report):
+def check_scan(block, chains, clocks, unscanned, through, blocks, flopless, unstitched, report):
     """Checks every chain and returns its length in this level's flops and the block chains that it passes."""
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst.getMaster())
@@ -588,7 +594,8 @@ def check_scan(block, chains, clocks, unscanned, through, blocks, flopless, repo
             faults.append("the chain holds no flop")
         report.item(f"scan/chain{chain}", faults, f"{length} flops and {len(passed)} blocks from scan_in[{chain}] to scan_out[{chain}]")
         traced[chain] = (length, block_chains)
-    loose = [inst.getName() for inst in flops if is_scan_flop(inst.getMaster()) and inst.getName() not in stitched]
+    loose = [inst.getName() for inst in flops if is_scan_flop(inst.getMaster()) and inst.getName() not in stitched
+             and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in unstitched)]
     report.item("scan/stitched", loose, f"{len(stitched)} scan flops on {chains} chains")
     return traced
 
@@ -644,6 +651,226 @@ def check_lengths(traced, block_lengths, limit, groups, spread, report):
                     f"(within {100 * spread:.0f}%)")
 
 
+# SPARE CELLS
+SPARE_KINDS = {  # kind: (master, cells in a group)
+    "inv": ("INVx1_ASAP7_75t_R", 2),
+    "buf": ("BUFx2_ASAP7_75t_R", 1),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 2),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 2),
+    "aoi22": ("AOI22x1_ASAP7_75t_R", 1),
+    "oai22": ("OAI22x1_ASAP7_75t_R", 1),
+    "xor2": ("XOR2x1_ASAP7_75t_L", 1),
+    "flop": ("SDFHx1_ASAP7_75t_R", 1),
+}
+SPARE_TIES = {"tiehi": ("TIEHIx1_ASAP7_75t_R", "tie_high"), "tielo": ("TIELOx1_ASAP7_75t_R", "tie_low")}
+SPARE_GROUP = re.compile(r"spare_g(\d+)_")
+
+
+def spare_names(group):
+    """Instance name and master of every cell that a complete group holds."""
+    names = {f"spare_g{group}_{kind}_{k}": master
+             for kind, (master, count) in SPARE_KINDS.items() for k in range(1, count + 1)}
+    names.update({f"spare_g{group}_{kind}": master for kind, (master, _) in SPARE_TIES.items()})
+    return names
+
+
+def is_own_instance(inst):
+    master = inst.getMaster()
+    if master.isBlock() or re.match(r"FILLER|DECAP|TAPCELL", master.getName()):
+        return False
+    return not inst.getName().startswith("spare_")
+
+
+def supply_of(inst, power_pins):
+    master = inst.getMaster()
+    if master.getName() not in power_pins:
+        power_pins[master.getName()] = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "POWER"]
+    nets = {inst.getITerm(mterm).getNet() for mterm in power_pins[master.getName()]}
+    nets.discard(None)
+    return nets.pop().getName() if len(nets) == 1 else None
+
+
+def centre(box):
+    return ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+
+
+def percent(share):
+    return f"{100 * share:g}%"
+
+
+def spare_window(text):
+    try:
+        lowest, highest = (float(value) for value in text.split(","))
+    except ValueError:
+        raise CannotRun(f"--spare-share {text!r} is not LOWEST,HIGHEST")
+    if not 0 <= lowest <= highest <= 1:
+        raise CannotRun(f"--spare-share {text} is not a window of shares")
+    return lowest, highest
+
+
+def check_spare_groups(block, report):
+    """Checks every group and returns (centre, supply) of each complete one, by group number."""
+    groups, faults, spares = {}, [], 0
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        spares += 1
+        match = SPARE_GROUP.match(inst.getName())
+        if match is None:
+            faults.append(f"{inst.getName()} belongs to no group")
+            continue
+        groups.setdefault(int(match[1]), {})[inst.getName()] = inst
+    if not groups:
+        raise CannotRun("the DEF holds no spare cells (spare_g<N>_*)")
+
+    complete, power_pins = {}, {}
+    for group, cells in sorted(groups.items()):
+        wanted = spare_names(group)
+        incomplete = [f"group {group} lacks {name}" for name in wanted if name not in cells]
+        for name, inst in cells.items():
+            if name not in wanted:
+                incomplete.append(f"{name} is not a spare cell name")
+            elif inst.getMaster().getName() != wanted[name]:
+                incomplete.append(f"{name} is {inst.getMaster().getName()}, not {wanted[name]}")
+
+        # Supply
+        supplies = {supply_of(inst, power_pins) for inst in cells.values()}
+        if None in supplies:
+            incomplete.append(f"group {group} has a cell without one supply connection")
+        elif len(supplies) > 1:
+            incomplete.append(f"group {group} is on {' and '.join(sorted(supplies))}")
+        group_faults = list(incomplete)
+
+        # Tie nets and inputs
+        ties = {f"spare_g{group}_{net}" for _, net in SPARE_TIES.values()}
+        for kind, (_, net) in SPARE_TIES.items():
+            inst = cells.get(f"spare_g{group}_{kind}")
+            driven = output_net(inst) if inst is not None else None
+            if inst is not None and (driven is None or driven.getName() != f"spare_g{group}_{net}"):
+                group_faults.append(f"{inst.getName()} drives {driven.getName() if driven else 'no net'}, "
+                                    f"not spare_g{group}_{net}")
+        for name, inst in cells.items():
+            if name.endswith(("_tiehi", "_tielo")):
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                net, pin = iterm.getNet(), iterm.getMTerm().getName()
+                if iterm.getIoType() == "OUTPUT":
+                    if net is not None:
+                        group_faults.append(f"{name}/{pin} drives {net.getName()}")
+                    continue
+                # The flop's clock may be on a clock net instead of a tie net.
+                if net is not None and (net.getName() in ties or (pin == "CLK" and net.getSigType() == "CLOCK")):
+                    continue
+                group_faults.append(f"{name}/{pin} is on {net.getName() if net else 'no net'}, "
+                                    f"not a tie net of group {group}")
+
+        # A misconnected group still serves the distance, an incomplete or split one does not.
+        if not incomplete:
+            boxes = [rect(inst.getBBox()) for inst in cells.values()]
+            outline = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                       max(box[2] for box in boxes), max(box[3] for box in boxes))
+            complete[group] = (centre(outline), supplies.pop())
+        faults += group_faults
+
+    domains = {}
+    for _, supply in complete.values():
+        domains[supply] = domains.get(supply, 0) + 1
+    report.item("spare/groups", faults, f"{len(groups)} groups of {spares} cells, "
+                f"{', '.join(f'{count} on {supply}' for supply, count in sorted(domains.items()))}, "
+                f"every input on its group's tie net")
+    return complete, spares
+
+
+def check_spare_count(spares, own, window, report):
+    share = spares / len(own)
+    lowest, highest = window
+    text = f"{spares} spare and tie cells are {share:.2%} of {len(own)} own placed instances"
+    faults = [f"{text}, not {percent(lowest)} to {percent(highest)}"] if not lowest <= share <= highest else []
+    report.item("spare/count", faults, f"{text} ({percent(lowest)} to {percent(highest)})")
+
+
+def nearest(buckets, bounds, size, point):
+    """Nearest (distance, group) of the bucketed group centres to a point, searched ring by ring."""
+    column, row = point[0] // size, point[1] // size
+    reach = max(abs(column - bounds[0]), abs(column - bounds[2]), abs(row - bounds[1]), abs(row - bounds[3]))
+    best = None
+    for ring in range(reach + 1):
+        keys = [(column + step, row + side) for step in range(-ring, ring + 1) for side in (-ring, ring)]
+        keys += [(column + side, row + step) for step in range(-ring + 1, ring) for side in (-ring, ring)]
+        for key in set(keys):
+            for (x, y), group in buckets.get(key, ()):
+                distance = abs(x - point[0]) + abs(y - point[1])
+                if best is None or distance < best[0]:
+                    best = (distance, group)
+        # Centres beyond this ring lie at least ring + 1 buckets away in x or y.
+        if best is not None and best[0] <= ring * size:
+            break
+    return best
+
+
+def check_spare_distance(block, own, complete, limit, report):
+    size = block.micronsToDbu(limit)
+    buckets = {}
+    for group, (point, supply) in complete.items():
+        buckets.setdefault(supply, {}).setdefault((point[0] // size, point[1] // size), []).append((point, group))
+    bounds = {supply: (min(key[0] for key in keys), min(key[1] for key in keys),
+                       max(key[0] for key in keys), max(key[1] for key in keys)) for supply, keys in buckets.items()}
+    power_pins, unpowered, stranded, far, alone = {}, [], {}, 0, {}
+    worst = None
+    for inst in own:
+        supply = supply_of(inst, power_pins)
+        if supply is None:
+            unpowered.append(inst.getName())
+            continue
+        if supply not in buckets:
+            stranded[supply] = stranded.get(supply, 0) + 1
+            continue
+
+        # Every centre in reach lies in the cell's bucket or one of its eight neighbours.
+        point = centre(rect(inst.getBBox()))
+        column, row = point[0] // size, point[1] // size
+        reached = sorted((abs(x - point[0]) + abs(y - point[1]), group)
+                         for step in (-1, 0, 1) for side in (-1, 0, 1)
+                         for (x, y), group in buckets[supply].get((column + step, row + side), ())
+                         if abs(x - point[0]) + abs(y - point[1]) <= size)
+        if len(reached) == 1:
+            alone[reached[0][1]] = alone.get(reached[0][1], 0) + 1
+        if reached:
+            distance, group = reached[0]
+        else:
+            distance, group = nearest(buckets[supply], bounds[supply], size, point)
+            far += 1
+        if worst is None or distance > worst[0]:
+            worst = (distance, inst.getName(), supply, group)
+    faults = []
+    if unpowered:
+        faults.append(f"{len(unpowered)} logic cells have no single supply connection, such as {unpowered[0]}")
+    faults += [f"{count} logic cells on {supply} have no complete group on that supply"
+               for supply, count in sorted(stranded.items())]
+    detail = (f"the worst {worst[1]} ({worst[2]}) lies {microns(block, worst[0]):.2f} um from the centre of group {worst[3]}"
+              if worst else "no logic cell has a group")
+    if far:
+        faults.append(f"{far} of {len(own)} logic cells lie over {limit:g} um from a complete group on their "
+                      f"supply, {detail}")
+    # Cells that one group alone reaches go out of reach without it, so the largest such count is shown.
+    single = max(alone, key=lambda group: (alone[group], -group)) if alone else None
+    redundancy = (f"group {single} alone reaches {alone[single]} cells" if alone
+                  else "every cell is within reach of two groups or more")
+    report.item("spare/distance", faults, f"{len(own)} logic cells within {limit:g} um of {len(complete)} complete "
+                f"groups, {detail}, {redundancy}")
+
+
+def check_spares(block, limit, window, report):
+    own = [inst for inst in block.getInsts() if is_own_instance(inst)]
+    if not own:
+        raise CannotRun("the DEF holds no own placed instances")
+    complete, spares = check_spare_groups(block, report)
+    check_spare_count(spares, own, window, report)
+    check_spare_distance(block, own, complete, limit, report)
+
+
 def main():
     options = arguments()
     report = Report()
@@ -682,15 +909,23 @@ def main():
         if options.scan_chains is not None:
             # Synthesis renames the clamps' gates, so the clamps of --clamped blocks pass by name too.
             through = options.scan_through + sorted(clamps_of(block, options.clamped))
+            # Spare flops stay off the chains, and the spare check holds their scan inputs to the tie nets.
+            unstitched = ["spare_g*"] if options.spares else []
             traced = check_scan(block, options.scan_chains, pairs(options.scan_clock, "--scan-clock"),
                                 options.unscanned, through, pairs(options.scan_blocks, "--scan-blocks"),
-                                options.scan_flopless, report)
+                                options.scan_flopless, unstitched, report)
             if options.scan_limit is not None or options.scan_group:
                 block_lengths = None
                 if options.block_def:
                     block_lengths = block_chain_lengths(load(options.lef, options.block_def)[1], [])
                 check_lengths(traced, block_lengths, options.scan_limit, pairs(options.scan_group, "--scan-group"),
                               options.scan_spread, report)
+        if options.spares:
+            if options.spare_distance is None or options.spare_share is None:
+                raise CannotRun("--spares needs --spare-distance and --spare-share")
+            check_spares(block, options.spare_distance, spare_window(options.spare_share), report)
+        elif options.spare_distance is not None or options.spare_share is not None:
+            raise CannotRun("--spare-distance and --spare-share need --spares")
     except Exception as reason:
         # Anything that stops a check fails the run, with its own exit code.
         print(f"ERROR {type(reason).__name__ if not isinstance(reason, CannotRun) else 'cannot run'}: {reason}")

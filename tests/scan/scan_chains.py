@@ -266,11 +266,25 @@ class Netlist:
 class Chains:
     """Chains of one module, with the clock domain of every scan flop."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, spares=None):
         self.netlist = netlist
+        self.spares = spares                     # name pattern of spare flops, or None
+        self.spare_count = 0
         self.flops = defaultdict(int)            # domain -> count, blocks included
         self.chains = {}                         # index -> dict
         self.errors = []
+
+    # A spare flop stays off the chains only while its shift enable and scan
+    # input are tied low, so that it never shifts.
+    def is_spare(self, instance):
+        if self.spares is None or not re.fullmatch(self.spares, instance):
+            return False
+        for pin in ("SE", "SI"):
+            driver = self.netlist.driver.get(self.netlist.pins[instance].get(pin))
+            if driver is None or not self.netlist.cell(driver[0]).startswith("TIELO"):
+                self.errors.append(f"spare flop {instance}: {pin} is not tied low")
+                return False
+        return True
 
     def domain_in_parent(self, instance, domain):
         port, gates = domain
@@ -286,6 +300,9 @@ class Chains:
                 for domain, count in self.netlist.blocks[cell].flops.items():
                     self.flops[self.domain_in_parent(instance, domain)] += count
             elif self.netlist.is_scan_flop(instance):
+                if self.is_spare(instance):
+                    self.spare_count += 1
+                    continue
                 self.flops[self.netlist.clock_of(self.netlist.pins[instance]["CLK"])] += 1
 
     def trace(self):
@@ -336,7 +353,8 @@ class Chains:
                                   "error": error}
 
         # every scan flop on one chain, every chain in one domain
-        flops = [i for i in module.instances if self.netlist.is_scan_flop(i)]
+        flops = [i for i in module.instances
+                 if self.netlist.is_scan_flop(i) and not (self.spares and re.fullmatch(self.spares, i))]
         off_chain = [i for i in flops if i not in used]
         if off_chain:
             self.errors.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
@@ -359,15 +377,15 @@ def domain_text(domain):
     return f"{port}" + "".join(f" through {g}" for g in gates)
 
 
-def analyse(modules, name, library, cache):
+def analyse(modules, name, library, cache, spares=None):
     if name in cache:
         return cache[name]
     module = Module(name, modules[name])
     blocks = {}
     for cell, _ in module.instances.values():
         if cell not in library and cell in modules and cell not in blocks:
-            blocks[cell] = analyse(modules, cell, library, cache)
-    chains = Chains(Netlist(module, library, blocks))
+            blocks[cell] = analyse(modules, cell, library, cache, spares)
+    chains = Chains(Netlist(module, library, blocks), spares)
     chains.count_flops()
     chains.trace()
     cache[name] = chains
@@ -388,7 +406,7 @@ def trace_command(arguments):
     if arguments.top not in modules:
         raise SystemExit(f"error: module {arguments.top} is not in {', '.join(arguments.netlist)}")
     cache = {}
-    top = analyse(modules, arguments.top, library, cache)
+    top = analyse(modules, arguments.top, library, cache, arguments.spares)
     lines = []
     for name, chains in cache.items():
         for index, chain in sorted(chains.chains.items()):
@@ -396,6 +414,8 @@ def trace_command(arguments):
             lines.append(f"{name} chain {index}: {chain['length']} flops, polarity {chain['polarity']}, {domains}")
         for domain, count in sorted(chains.flops.items(), key=str):
             lines.append(f"{name} domain {domain_text(domain)}: {count} scan flops")
+        if chains.spares:
+            lines.append(f"{name}: {chains.spare_count} spare flops off the chains, shift enable and scan input tied low")
     errors = [f"{name}: {e}" for name, chains in cache.items() for e in chains.errors]
     lines += [f"FAIL {e}" for e in errors]
     lines.append(f"chains: {'FAIL' if errors else 'PASS'} {arguments.top}")
@@ -440,6 +460,7 @@ def main():
     trace.add_argument("--models", nargs="+", required=True, help="the kit's cell models")
     trace.add_argument("--top", required=True)
     trace.add_argument("--plusargs", help="lengths and polarities for the shift simulation")
+    trace.add_argument("--spares", help="name pattern of spare flops, which stay off the chains")
     models = commands.add_parser("models")
     models.add_argument("--netlist", action="append", required=True)
     models.add_argument("--models", nargs="+", required=True)
