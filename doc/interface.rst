@@ -267,7 +267,7 @@ Only one packet is in the ring at a time, so the ring has no backpressure. The o
 Tile registers
 --------------
 
-All tile registers are in the ``core_clk`` domain, written and read through the handshake, and reset by ``core_rst_n``. A write lands no later than the fourth ``core_clk`` edge after the ring node raises its request (two synchronizer stages and the register write). Unlisted addresses give an error response and change nothing.
+All tile registers are in the ``core_clk`` domain, written and read through the handshake, and reset by ``core_rst_n``. A write lands at the third ``core_clk`` edge after the ``ring_clk`` edge at which the ring node raises its request: the two synchronizer stages take the request at the first and second edge, and the register loads at the third. Where a ``core_clk`` edge falls on that ``ring_clk`` edge, the count may start at either. From release 1.3 the reference model applies a write at exactly that edge, as the RTL does in simulation. In silicon the first stage can resolve a cycle late, so a write lands no later than the fourth edge. Unlisted addresses give an error response and change nothing.
 
 .. list-table::
    :header-rows: 1
