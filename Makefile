@@ -8,6 +8,7 @@ include tools/sim.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include eco/eco1.mk
+include eco/spare.mk
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -24,9 +25,10 @@ FROZEN_FUNCTION_CHECKS ?= lock,design,bench,coverage
 .PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-frozen signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-# The patched top's mutants are the longest job, so make starts them first.
-test: eco1-function-top function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases \
-  view-corners eco1-function-tile eco1-xprop eco1-tile
+# The top's mutants on the delivered benches are the longest job, so make starts them first. Release 1.3 keeps
+# ECO 1's RTL, and its benches replace ECO 1's, so mutants are drawn with those.
+test: spare-function-top function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases \
+  view-corners spare-function-tile eco1-xprop spare-tile spare-cases spare-scan-case
 
 $(CHECK_BUILD):
 	mkdir -p $@
@@ -67,19 +69,21 @@ SCAN_TILE_NETLIST := $(TILE_BUILD)/$(TILE_TOP).v
 SCAN_TOP_NETLIST := $(TOP_BUILD)/$(TOP_DESIGN).v
 SCAN_MODELS := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(ASAP7_DIR)/verilog/stdcell/empty.v
 SCAN_CHAINS := $(PYTHON) tests/scan/scan_chains.py
+SCAN_SPARES ?=
+SCAN_TRACE_SPARES = $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 
 scan-sim: | $(CHECK_BUILD)
 	mkdir -p $(SCAN_BUILD)
 	$(SCAN_CHAINS) models --netlist $(SCAN_TILE_NETLIST) --models $(SCAN_MODELS) --output $(SCAN_BUILD)/cru_tile_cells.v
 	$(SCAN_CHAINS) trace --netlist $(SCAN_TILE_NETLIST) --models $(SCAN_MODELS) --top $(TILE_TOP) \
-	  --plusargs $(SCAN_BUILD)/cru_tile.args | tee $(SCAN_BUILD)/cru_tile_chains.txt
+	  --plusargs $(SCAN_BUILD)/cru_tile.args $(SCAN_TRACE_SPARES) | tee $(SCAN_BUILD)/cru_tile_chains.txt
 	$(call sim_gates,$(SCAN_BUILD)/cru_tile_cells.v,rtl/lib/cru_pkg.sv $(SCAN_TILE_NETLIST) tests/scan/cru_tile_scan_tb.sv,\
 	  cru_tile_scan_tb,tests/scan,$(SCAN_BUILD)/cru_tile.args) > $(SCAN_BUILD)/cru_tile_shift.log 2>&1
 	grep -qx 'SHIFT PASS' $(SCAN_BUILD)/cru_tile_shift.log
 	$(SCAN_CHAINS) models --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --models $(SCAN_MODELS) \
 	  --output $(SCAN_BUILD)/cru_top_cells.v
 	$(SCAN_CHAINS) trace --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --models $(SCAN_MODELS) \
-	  --top $(TOP_DESIGN) --plusargs $(SCAN_BUILD)/cru_top.args | tee $(SCAN_BUILD)/cru_top_chains.txt
+	  --top $(TOP_DESIGN) --plusargs $(SCAN_BUILD)/cru_top.args $(SCAN_TRACE_SPARES) | tee $(SCAN_BUILD)/cru_top_chains.txt
 	$(call sim_gates,$(SCAN_BUILD)/cru_top_cells.v,rtl/lib/cru_pkg.sv $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
 	  tests/scan/cru_top_scan_tb.sv,cru_top_scan_tb,tests/scan,$(SCAN_BUILD)/cru_top.args) > $(SCAN_BUILD)/cru_top_shift.log 2>&1
 	grep -qx 'SHIFT PASS' $(SCAN_BUILD)/cru_top_shift.log
@@ -87,7 +91,7 @@ scan-sim: | $(CHECK_BUILD)
 	awk '/\.SI\(/ && !cut { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); cut = 1 } { print }' $(SCAN_TILE_NETLIST) \
 	  > $(SCAN_BUILD)/cru_tile_cut.v
 	status=0; $(SCAN_CHAINS) trace --netlist $(SCAN_BUILD)/cru_tile_cut.v --models $(SCAN_MODELS) --top $(TILE_TOP) \
-	  --plusargs $(SCAN_BUILD)/cru_tile_cut.args > $(SCAN_BUILD)/cru_tile_cut.txt || status=$$?; test $$status -eq 1
+	  --plusargs $(SCAN_BUILD)/cru_tile_cut.args $(SCAN_TRACE_SPARES) > $(SCAN_BUILD)/cru_tile_cut.txt || status=$$?; test $$status -eq 1
 	grep -q '^FAIL cru_tile: chain .*: broken after' $(SCAN_BUILD)/cru_tile_cut.txt
 	@echo "scan-sim: every chain of cru_tile and cru_top shifted as traced, and the tile with a cut chain failed as it must"
 
@@ -206,8 +210,8 @@ ir-cases: | $(CHECK_BUILD)
 	@echo "ir_cases: the whole inputs passed, the cut voltage file, zero load and cut switched-off report failed as they must"
 
 # HAND-OFF
-# make handoff writes and checks the views of the delivered design, the ECO's (eco/eco1.mk), and
-# handoff-views those of whatever build folders it is given, release 1.1's by default.
+# make handoff writes and checks the views of the delivered design, release 1.3's (eco/spare.mk), eco1-handoff
+# those of release 1.2, and handoff-views those of whatever build folders it is given, release 1.1's by default.
 # Every view of both levels comes from the final databases into each level's hand-off folder. Each level's
 # abstract is read back against its DEF, and every timing view must read in the timer with an arc at every
 # port but those held by case analysis in the views' constraints (scan_en, and scan_mode at the top). Each
@@ -232,7 +236,7 @@ CAPTURE_MASK_LIST := $(TOP_HANDOFF)/capture_mask.txt
 
 .PHONY: handoff handoff-views handoff-cases view-corners
 
-handoff: eco1-handoff
+handoff: spare-handoff
 
 handoff-views: tile-handoff top-handoff | $(CHECK_BUILD)
 	mkdir -p $(HANDOFF_BUILD)
@@ -318,9 +322,10 @@ top-sources: top-floorplan
 signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
-# The delivered design is release 1.1 with ECO 1 (eco/eco1.mk), so make signoff rebuilds the release and
-# signs off the ECO's levels. signoff-frozen signs off release 1.1 alone.
-signoff: eco1-signoff
+# The delivered design is release 1.3: release 1.1 with ECO 1 (eco/eco1.mk) and the spare cells (eco/spare.mk),
+# so make signoff rebuilds release 1.1, makes both steps and signs off the spare levels. eco1-signoff signs off
+# release 1.2 and signoff-frozen release 1.1.
+signoff: spare-signoff
 
 signoff-frozen:
 	status=0; $(MAKE) -j 2 signoff-top || status=1; \

@@ -34,9 +34,7 @@ spare-function-top: spare-source
 SPARE_TILE := build/spare/tile
 SPARE_THREADS := 4
 SPARE_PLANNER := eco/spare_plan.py
-SPARE_TILE_PLAN := --pitch 18 --radius 20 --margin 2
-SPARE_FLOP_CLOCK := tie
-SPARE_CLOCK_LEAVES := clknet_leaf_*_core_clk
+SPARE_TILE_PLAN := --pitch 22 --snap 0.5 --radius 20 --margin 1
 SPARE_STAMP = $(PYTHON) $(FLOW_COMMON_DIR)/stamp.py --times $(SPARE_TILE)/runtimes.txt
 
 .PHONY: spare-tile-layout spare-tile
@@ -44,12 +42,12 @@ SPARE_STAMP = $(PYTHON) $(FLOW_COMMON_DIR)/stamp.py --times $(SPARE_TILE)/runtim
 spare-tile-layout: eco1-tile
 	mkdir -p $(SPARE_TILE)/reports $(SPARE_TILE)/logs
 	FLOW_BUILD=$(SPARE_TILE) FLOW_THREADS=$(SPARE_THREADS) SPARE_START=$(ECO1_TILE)/$(TILE_TOP).odb SPARE_LEVEL=tile \
-	SPARE_STAGE=8_route SPARE_FLOP_CLOCK=$(SPARE_FLOP_CLOCK) SPARE_CLOCK_LEAVES=$(SPARE_CLOCK_LEAVES) SPARE_PYTHON=$(PYTHON) SPARE_PLANNER=$(SPARE_PLANNER) SPARE_PLAN_ARGS="$(SPARE_TILE_PLAN)" \
+	SPARE_STAGE=8_route SPARE_PYTHON=$(PYTHON) SPARE_PLANNER=$(SPARE_PLANNER) SPARE_PLAN_ARGS="$(SPARE_TILE_PLAN)" \
 	FLOW_FAST_LIBS="$(TILE_FAST_LIBS)" \
 	$(SPARE_STAMP) $(SPARE_TILE)/8_route.stamp --log $(SPARE_TILE)/logs/8_route.log \
 	  --inputs $(ECO1_TILE)/$(TILE_TOP).odb eco/spare.tcl $(SPARE_PLANNER) $(TILE_SDC_FILES) $(TILE_COMMON_TCL) \
 	    $(PNR_HOOKS) $(TILE_KIT_FILES) $(TILE_FAST_LIBS) $(ASAP7_RCX) \
-	  --settings $(TILE_LATE_VARIABLES) SPARE_START SPARE_LEVEL SPARE_STAGE SPARE_PLAN_ARGS SPARE_FLOP_CLOCK SPARE_CLOCK_LEAVES \
+	  --settings $(TILE_LATE_VARIABLES) SPARE_START SPARE_LEVEL SPARE_STAGE SPARE_PLAN_ARGS \
 	  --outputs $(SPARE_TILE)/8_route.odb $(SPARE_TILE)/8_route.def \
 	  -- $(call pnr_late,$(SPARE_TILE)/logs/8_route.json,eco/spare.tcl)
 	grep '^spare' $(SPARE_TILE)/logs/8_route.log
@@ -138,7 +136,7 @@ spare-tile: spare-tile-layout eco1-tile-synth
 # placed DEF, the floorplan's geometry and the bumps come along for the own checks. The groups follow the top's
 # logic within the share's upper bound (spare_plan.py), outside the tiles' halos, the column gap's clock region,
 # the switched rectangle and the clamps.
-SPARE_TOP_PLAN := --radius 20 --margin 1.5
+SPARE_TOP_PLAN := --radius 20 --margin 1 --step 3
 SPARE_TOP_START := $(addprefix $(ECO1_TOP)/,7_eco_view.odb 5_place_detail.def geometry.tcl power_sources.toml)
 
 .PHONY: spare-top-start spare-top-layout spare-top
@@ -152,13 +150,12 @@ spare-top-start: eco1-top
 # Run with SPARE_VARS, so that the top's settings name the spare build.
 spare-top-layout:
 	$(TOP_ENV) FLOW_RCX=$(TOP_RCX) SPARE_START=$(TOP_BUILD)/start/7_eco_view.odb SPARE_LEVEL=top \
-	SPARE_STAGE=7_eco_view SPARE_FLOP_CLOCK=$(SPARE_FLOP_CLOCK) SPARE_CLOCK_LEAVES=$(SPARE_CLOCK_LEAVES) \
+	SPARE_STAGE=7_eco_view \
 	SPARE_PYTHON=$(PYTHON) SPARE_PLANNER=$(SPARE_PLANNER) SPARE_PLAN_ARGS="$(SPARE_TOP_PLAN)" \
 	$(TOP_STAMP) $(TOP_BUILD)/7_eco_view.stamp --log $(TOP_BUILD)/logs/7_eco_view.log \
 	  --inputs $(TOP_BUILD)/start/7_eco_view.odb $(TOP_BUILD)/geometry.tcl eco/spare.tcl $(SPARE_PLANNER) \
 	    $(wildcard $(TOP_SDC_DIRS)/*.sdc) $(TOP_TCL) $(PNR_HOOKS) $(TOP_KIT_FILES) \
-	  --settings $(TOP_VARIABLES) FLOW_RCX SPARE_START SPARE_LEVEL SPARE_STAGE SPARE_PLAN_ARGS SPARE_FLOP_CLOCK \
-	    SPARE_CLOCK_LEAVES \
+	  --settings $(TOP_VARIABLES) FLOW_RCX SPARE_START SPARE_LEVEL SPARE_STAGE SPARE_PLAN_ARGS \
 	  --outputs $(TOP_BUILD)/7_eco_view.odb $(TOP_BUILD)/7_eco_view.def $(TOP_BUILD)/7_eco_view.v \
 	  -- $(call top_pnr_late,$(TOP_BUILD)/logs/7_eco_view.json,eco/spare.tcl)
 	grep '^spare' $(TOP_BUILD)/logs/7_eco_view.log

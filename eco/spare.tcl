@@ -28,24 +28,29 @@ proc box_um {box} {
 }
 
 # GROUP MIX
-# Each kind is placed in this order, widest first, so that the group's
-# narrow cells fill the gaps around its flop.
+# A group fills one run of free sites in this order, so that each tie cell
+# sits beside the inputs it holds and the two tie nets stay short. NAND and
+# OAI inputs are tied high, all others low.
 set mix {
-  flop  1 SDFHx1_ASAP7_75t_R
-  xor2  1 XOR2x1_ASAP7_75t_L
-  aoi22 1 AOI22x1_ASAP7_75t_R
-  oai22 1 OAI22x1_ASAP7_75t_R
-  nand2 2 NAND2x1_ASAP7_75t_R
-  nor2  2 NOR2x1_ASAP7_75t_R
-  buf   1 BUFx2_ASAP7_75t_R
-  inv   2 INVx1_ASAP7_75t_R
+  nand2 2 NAND2xp33_ASAP7_75t_R high
+  oai22 1 OAI22xp33_ASAP7_75t_R high
+  tiehi 1 TIEHIx1_ASAP7_75t_R   tie
+  tielo 1 TIELOx1_ASAP7_75t_R   tie
+  inv   2 INVxp33_ASAP7_75t_R   low
+  buf   1 BUFx2_ASAP7_75t_R     low
+  nor2  2 NOR2xp33_ASAP7_75t_R  low
+  aoi22 1 AOI22xp33_ASAP7_75t_R low
+  xor2  1 XOR2xp5_ASAP7_75t_L   low
+  flop  1 SDFHx1_ASAP7_75t_R    low
 }
-set tie_high TIEHIx1_ASAP7_75t_R
-set tie_low TIELOx1_ASAP7_75t_R
-set high_kinds {nand2 oai22}
-set group_size 2
-foreach {kind count master} $mix {
+set group_size 0
+set group_width 0
+set cell_width 0
+foreach {kind count master tie} $mix {
+  set width [[$db findMaster $master] getWidth]
   incr group_size $count
+  incr group_width [expr {$count * $width}]
+  set cell_width [expr {max($cell_width, $width)}]
 }
 
 # KEEP-OUTS
@@ -161,10 +166,13 @@ dict for {row_y cells} $fill_rows {
 close $runs
 
 # GROUP CENTRES
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set core [box_um [$block getCoreArea]]
 exec $::env(SPARE_PYTHON) $::env(SPARE_PLANNER) --level $level --core {*}$core --logic $work/logic.txt \
-  --free $work/free.txt --group-cells $group_size --output $work/centres.txt {*}$::env(SPARE_PLAN_ARGS) \
-  >@ stdout 2>@ stderr
+  --free $work/free.txt --group-cells $group_size --group-width [um $group_width] --cell-width [um $cell_width] \
+  --row-height [um $row_height] \
+  --output $work/centres.txt {*}$::env(SPARE_PLAN_ARGS) >@ stdout 2>@ stderr
 set centres {}
 set file [open $work/centres.txt]
 while {[gets $file line] >= 0} {
@@ -175,11 +183,9 @@ while {[gets $file line] >= 0} {
 close $file
 
 # PLACEMENT
-# Each cell of a group takes the nearest run of free sites to the group's
-# centre, in that row or within six rows. Fill cells covered by it are
-# removed, and the rest of the run is filled again at the end.
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+# Each group takes the nearest run of free sites to its centre that holds
+# the whole group in one row. Fill cells under it are removed, and the rest
+# of the run is filled again at the end.
 set taken {}
 
 proc row_orient {y} {
@@ -197,7 +203,7 @@ proc find_place {x y width} {
   set best_cost {}
   dict for {row_y cells} $fill_rows {
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
-    if {$dy > 6 * $row_height} {
+    if {$best_cost ne "" && $dy >= $best_cost} {
       continue
     }
     set count [llength $cells]
@@ -221,7 +227,7 @@ proc find_place {x y width} {
       }
       set cost [expr {abs($start + $width / 2 - $x) + $dy}]
       if {$best_cost eq "" || $cost < $best_cost} {
-        set best [list $start $row_y $covered]
+        set best [list $start $row_y $covered $cost]
         set best_cost $cost
       }
     }
@@ -232,46 +238,29 @@ proc find_place {x y width} {
   return $best
 }
 
-# CLOCK LEAVES
-# A spare flop whose clock is tied reads as an unclocked register, so each
-# takes its clock from the nearest leaf net of the core clock instead.
-set leaves {}
-if {$::env(SPARE_FLOP_CLOCK) eq "leaf"} {
-  foreach net [$block getNets] {
-    if {![string match $::env(SPARE_CLOCK_LEAVES) [$net getName]]} {
+# The free cells that start at x in a row and cover the width, or nothing.
+proc run_at {row_y x width} {
+  global fill_rows taken
+  if {![dict exists $fill_rows $row_y]} {
+    return {}
+  }
+  set covered {}
+  set end $x
+  foreach cell [dict get $fill_rows $row_y] {
+    lassign $cell cell_start cell_end inst name
+    if {$cell_end <= $x} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-        lappend leaves [list $net $leaf_x $leaf_y]
-      }
+    if {$cell_start != $end || [dict exists $taken $name]} {
+      return {}
+    }
+    lappend covered [list $inst $name]
+    set end $cell_end
+    if {$end - $x >= $width} {
+      return $covered
     }
   }
-  if {[llength $leaves] == 0} {
-    error "spare: no clock leaf matches $::env(SPARE_CLOCK_LEAVES)"
-  }
-}
-
-# A leaf at the fanout limit is passed by.
-proc nearest_leaf {x y} {
-  set best {}
-  set best_cost {}
-  foreach leaf $::leaves {
-    lassign $leaf net leaf_x leaf_y
-    if {[llength [$net getITerms]] > $::flow(max_fanout)} {
-      continue
-    }
-    set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    error "spare: every clock leaf is at the fanout limit"
-  }
-  return $best
+  return {}
 }
 
 global_route -start_incremental
@@ -280,77 +269,92 @@ set report [open $build/reports/spare_changes.txt w]
 puts $report "group cell master x_um y_um removed_fill"
 set added 0
 set tie_nets {}
-set clocked {}
-set clocks [open $build/reports/spare_clocks.txt w]
+# A group goes whole into one run where one lies within 3 um of its
+# centre. Elsewhere it goes in two pieces, the ties with the cells before
+# them and then the rest, each in the nearest run that holds it, the second
+# next to the first. A cell that still finds no room takes the run nearest
+# to the cell before it.
+set segments {}
+foreach {kind count master tie} $mix {
+  if {$kind in {nand2 nor2}} {
+    set segment $kind
+    dict set segments $segment 0
+  }
+  dict incr segments $segment [expr {$count * [[$db findMaster $master] getWidth]}]
+}
+set whole_reach [expr {round(3.0 * $micron)}]
+set whole_groups 0
 foreach centre $centres {
   lassign $centre group target_x target_y
   set x [expr {round($target_x * $micron)}]
   set y [expr {round($target_y * $micron)}]
   set prefix spare_g$group
-  set cells {}
-  foreach {kind count master} $mix {
-    for {set index 1} {$index <= $count} {incr index} {
-      lappend cells ${prefix}_${kind}_$index $master $kind
-    }
-  }
-  lappend cells ${prefix}_tiehi $tie_high tie ${prefix}_tielo $tie_low tie
-
   set high [odb::dbNet_create $block ${prefix}_tie_high]
   set low [odb::dbNet_create $block ${prefix}_tie_low]
   lappend tie_nets $high $low
-  foreach {name master_name kind} $cells {
+  lassign [find_place $x $y $group_width] place_x place_y covered cost
+  set whole [expr {$cost <= $whole_reach}]
+  incr whole_groups $whole
+  if {!$whole} {
+    set place_y -1
+  }
+
+  foreach {kind count master_name tie} $mix {
     set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spare: no cell $master_name"
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    lassign [find_place $x $y [$master getWidth]] place_x place_y covered
-    set removed {}
-    foreach fill $covered {
-      lassign $fill fill_inst fill_name
-      dict set taken $fill_name 1
-      lappend removed $fill_name
-      odb::dbInst_destroy $fill_inst
-    }
-    $inst setOrient [row_orient $place_y]
-    $inst setLocation $place_x $place_y
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
+    set width [$master getWidth]
+    for {set index 1} {$index <= $count} {incr index} {
+      if {!$whole && $index == 1 && [dict exists $segments $kind]} {
+        set origin_x [expr {$place_y < 0 ? $x : $place_x}]
+        set origin_y [expr {$place_y < 0 ? $y : $place_y + $row_height / 2}]
+        lassign [find_place $origin_x $origin_y [dict get $segments $kind]] place_x place_y
       }
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        if {$kind eq "tie"} {
-          $iterm connect [expr {$master_name eq $tie_high ? $high : $low}]
+      if {!$whole} {
+        set covered [run_at $place_y $place_x $width]
+        if {$covered eq "" && $place_y < 0} {
+          lassign [find_place $x $y $width] place_x place_y covered
+        } elseif {$covered eq ""} {
+          lassign [find_place $place_x [expr {$place_y + $row_height / 2}] $width] place_x place_y covered
         }
-      } elseif {$kind eq "flop" && [$mterm getName] eq "CLK" && [llength $leaves] > 0} {
-        set leaf [nearest_leaf $place_x $place_y]
-        $iterm connect $leaf
-        dict set clocked [$leaf getName] 1
-        puts $clocks "[$inst getName] [$leaf getName]"
-      } elseif {[lsearch -exact $high_kinds $kind] >= 0} {
-        $iterm connect $high
-      } else {
-        $iterm connect $low
       }
+      set removed {}
+      foreach fill $covered {
+        lassign $fill fill_inst fill_name
+        if {![dict exists $taken $fill_name]} {
+          dict set taken $fill_name 1
+          lappend removed $fill_name
+          odb::dbInst_destroy $fill_inst
+        }
+      }
+      set name [expr {$tie eq "tie" ? "${prefix}_$kind" : "${prefix}_${kind}_$index"}]
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient [row_orient $place_y]
+      $inst setLocation $place_x $place_y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        if {[$mterm getIoType] ne "OUTPUT"} {
+          $iterm connect [expr {$tie eq "high" ? $high : $low}]
+        } elseif {$kind eq "tiehi"} {
+          $iterm connect $high
+        } elseif {$kind eq "tielo"} {
+          $iterm connect $low
+        }
+      }
+      puts $report [format "%s %s %s %.3f %.3f %s" $prefix $name $master_name [um $place_x] [um $place_y] \
+        [expr {$removed eq "" ? "-" : [join $removed ,]}]]
+      set place_x [expr {$place_x + $width}]
+      if {$whole} {
+        set covered {}
+      }
+      incr added
     }
-    incr added
-    puts $report [format "%s %s %s %.3f %.3f %s" $prefix $name $master_name [um $place_x] [um $place_y] \
-      [expr {$removed eq "" ? "-" : [join $removed ,]}]]
   }
 }
 close $report
-close $clocks
-puts "spare: [llength $centres] groups, $added cells, [dict size $clocked] clock leaves joined"
-
-# A leaf that gained a sink is routed again.
-dict for {name unused} $clocked {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+puts "spare: [llength $centres] groups, $whole_groups of them in one run, $added cells"
 
 # A later repair or ECO must leave the spares and their ties alone.
 foreach inst [$block getInsts] {
@@ -378,9 +382,6 @@ detailed_route -check_only -output_drc $build/reports/spare_route_drc_filled.rpt
 set nets [open $build/reports/spare_nets.txt w]
 foreach net $tie_nets {
   puts $nets [$net getName]
-}
-foreach name [dict keys $clocked] {
-  puts $nets $name
 }
 close $nets
 

@@ -653,13 +653,13 @@ def check_lengths(traced, block_lengths, limit, groups, spread, report):
 
 # SPARE CELLS
 SPARE_KINDS = {  # kind: (master, cells in a group)
-    "inv": ("INVx1_ASAP7_75t_R", 2),
+    "inv": ("INVxp33_ASAP7_75t_R", 2),
     "buf": ("BUFx2_ASAP7_75t_R", 1),
-    "nand2": ("NAND2x1_ASAP7_75t_R", 2),
-    "nor2": ("NOR2x1_ASAP7_75t_R", 2),
-    "aoi22": ("AOI22x1_ASAP7_75t_R", 1),
-    "oai22": ("OAI22x1_ASAP7_75t_R", 1),
-    "xor2": ("XOR2x1_ASAP7_75t_L", 1),
+    "nand2": ("NAND2xp33_ASAP7_75t_R", 2),
+    "nor2": ("NOR2xp33_ASAP7_75t_R", 2),
+    "aoi22": ("AOI22xp33_ASAP7_75t_R", 1),
+    "oai22": ("OAI22xp33_ASAP7_75t_R", 1),
+    "xor2": ("XOR2xp5_ASAP7_75t_L", 1),
     "flop": ("SDFHx1_ASAP7_75t_R", 1),
 }
 SPARE_TIES = {"tiehi": ("TIEHIx1_ASAP7_75t_R", "tie_high"), "tielo": ("TIELOx1_ASAP7_75t_R", "tie_low")}

@@ -15,12 +15,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_g*"]
 reason = "the spare groups and their tie cells are new, and each group's flop is a new register with its clock tied low"
 
-# 40 groups of 11 spare cells and two tie cells. The nets routed again are the 80 tie nets and one neighbour a
+# 37 groups of 11 spare cells and two tie cells. The nets routed again are the 74 tie nets and one neighbour a
 # group.
 [[goal]]
 figure = "cells_added"
-min = 520
-max = 520
+min = 481
+max = 481
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 111
 
 # MODES
 [[mode]]
