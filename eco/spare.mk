@@ -175,10 +175,10 @@ SPARE_FLOP_NAMES := spare_g[0-9]+_flop_[0-9]+
 .PHONY: spare-signoff spare-signoff-tile spare-signoff-top spare-own spare-floorplan-tile spare-floorplan-top \
   spare-ir-budget spare-scan-case spare-handoff
 
-spare-signoff-tile: spare-tile | $(CHECK_BUILD)
+spare-signoff-tile: spare-source spare-tile | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_tile_spare.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF)/cru_tile_spare
 
-spare-signoff-top: spare-signoff-tile spare-top | $(CHECK_BUILD)
+spare-signoff-top: spare-source spare-signoff-tile spare-top | $(CHECK_BUILD)
 	cmp $(SPARE_TOP)/power_sources.toml signoff/cru_top.sources.toml \
 	  || { echo "spare-signoff-top: signoff/cru_top.sources.toml differs from the floorplan's bumps"; exit 1; }
 	$(SIGNOFF) run signoff/cru_top_spare.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF)/cru_top_spare
