@@ -12,6 +12,39 @@ The enable sequence is the one change to software's sequences. Software writes t
 
 Release 1.2 is an ECO on the layout of release 1.1. It adds no register, port or flop. The tile keeps its pins, its outline, its scan chains and the timing arcs at its ports, and its new gates take sites freed of fill while every other cell keeps its place. The top keeps its pins, its outline and its scan chains and takes the new tile views. The hand-off views of release 1.2 are those of the ECO design at both levels, written and checked by ``make handoff``. Figures below that name the clean-checkout run of release 1.1 are that build's. The ECO leaves the top's database as it is. It moves the tile's output arcs by at most 2 ps and its input setup and hold arcs by at most 0.8 ps at SS, except the hold arc of ``core_rst_n``, which falls by 6.3 ps because the reset now reaches the ``live`` registers through the new gates. The ECO's hand-off figures are given in ``runs/eco1.rst``.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both levels for metal-only fixes after tapeout. The function, the pins, both outlines, the scan chains and every placed cell of release 1.2 are unchanged, and the tile's abstract is unchanged. Its timing views move by at most 1.5 ps in any table entry at any corner, the most in the setup and hold constraints of ``ack_seq[48]``, whose input net the router took round a new tie net (``runs/spare.rst``). The spares are in the netlists, DEFs and GDS of both levels, and ``make handoff`` writes a list of them beside each level's views.
+
+Spare cells
+-----------
+
+A group holds two INVxp33, a BUFx2, two NAND2xp33, two NOR2xp33, an AOI22xp33, an OAI22xp33, an XOR2xp5 (LVT) and an SDFHx1, all RVT but the XOR, with a TIEHIx1 and a TIELOx1 that hold their inputs. NAND and OAI inputs are on the group's ``spare_g<N>_tie_high`` and every other input, the flop's clock, scan enable and scan input included, on ``spare_g<N>_tie_low``. Outputs are open. The flop is tied so that it draws no clock power and never shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare and tie cells
+     - Spread
+     - Farthest cell from a group
+   * - ``cru_tile`` (each of the eight copies)
+     - 37
+     - 481, 1.67% of the tile's 28,781
+     - 5 x 4 grid over the core, one group at each port's credit, retry and quantizer registers, one in each port's selector and one more for reach
+     - 19.1 um
+   * - ``cru_top``
+     - 64
+     - 832, 2.98% of the top's 27,962
+     - margins, channels, strip and top-logic slot, on VDD rows, first within reach of every register and gate
+     - 65.6 um (a buffer in the east margin), with every register and gate within 20 um
+
+The top's groups stay out of the tiles' halos, the switched rectangle, the column gap's clock region and two rows around every isolation clamp. At the top 1,421 buffers and inverters lie over 20 um from a group, because reaching every top cell within 20 um would take more groups than the 3% share allows (specification, section Spare cells).
+
+The lists ``cru_tile_spares.txt`` and ``cru_top_spares.txt`` in the hand-off folders give each cell's group, name, cell, kind, supply, place and tie nets, and each group's centre and bounding box. A metal-only fix finds a spare there or by query in the database (``spare_g*_nand2_*``, for example), takes the cell's inputs off the tie net by removing their vias and wires to it, wires the inputs and output to the nets of the fix, and routes only those nets. A spare cell that serves a fix should be renamed, so that the list and the floorplan check's ``spare/groups`` item no longer count it as free. To use the flop, move its ``CLK`` to the nearest leaf of the right clock tree and its ``SE`` and ``SI`` to the scan path if it must be scanned, and balance the leaf again.
+
 Hand-off views
 --------------
 
@@ -21,8 +54,8 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - Tile, in ``build/tile-flow/handoff/``
-     - Top, in ``build/top-flow/handoff/``
+     - Tile, in ``build/spare/tile/handoff/``
+     - Top, in ``build/spare/top/handoff/``
    * - GDS
      - ``cru_tile.gds``
      - ``cru_top.gds`` (tile merged)
@@ -50,6 +83,9 @@ Hand-off views
    * - ATPG capture-mask list
      -
      - ``capture_mask.txt`` (section ATPG masking)
+   * - Spare and tie cells
+     - ``cru_tile_spares.txt``
+     - ``cru_top_spares.txt``
 
 The written SDC has every query resolved to the final netlist's objects. At the tile, ``func_swoff`` reads the functional constraints, so the tile has two modes. The top's written SDC holds the top's own exceptions only, and the tile's apply inside every tile copy from the tile's ``crossings.sdc``.
 
@@ -336,9 +372,9 @@ If ``pwr_sw_good`` falls while the supply is requested, the clamps, the fence an
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make ir-budget`` sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
+The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make spare-ir-budget`` (``make ir-budget`` for release 1.1) sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
 
-The figures below are from the clean-checkout run of release 1.1 (``runs/closure.rst``, commit e12f38b).
+The figures below are release 1.3's, from the spare levels' sign-off runs (``runs/spare.rst``). The spares moved them by at most 0.005%.
 
 .. list-table::
    :header-rows: 1
@@ -352,34 +388,34 @@ The figures below are from the clean-checkout run of release 1.1 (``runs/closure
      - Result
    * - VDD
      - 0.376
-     - 1.701
-     - 2.078
-     - 2.597
+     - 1.706
+     - 2.082
+     - 2.603
      - 3.0
      - met
    * - VDD_SW
      - 0.376
-     - 1.459
-     - 1.835
-     - 2.294
+     - 1.458
+     - 1.834
+     - 2.292
      - 3.0
      - met
    * - VDD with VDD_SW off
      - 0.376
-     - 1.636
-     - 2.012
-     - 2.515
+     - 1.641
+     - 2.017
+     - 2.521
      - 3.0
      - met
    * - VSS
      - 0.406
-     - 1.121
-     - 1.527
-     - 1.909
+     - 1.120
+     - 1.525
+     - 1.907
      - 3.0
      - met
 
-Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``), each with its worst point marked and the run that made it in its title. Each map is the full-load solve's drop times 1.25. In the top's maps every tile is drawn at the drop of its supply node, and the drop inside the tile, shown in the tile's own maps, adds to it.
+Maps of each rail at 1.25 times full load are in ``doc/`` (``make spare-ir-pictures``), each with its worst point marked and the run that made it in its title. Each map is the full-load solve's drop times 1.25. In the top's maps every tile is drawn at the drop of its supply node, and the drop inside the tile, shown in the tile's own maps, adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -389,21 +425,21 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make ir-pictures``)
      - Worst point at 1.25 x full load
    * - ``ir_top_vdd.png``
      - VDD at the top
-     - 13.40 mV (2.13%) at the west margin's row ends near (11.4, 22.9) um, beside tile 5's port links
+     - 13.43 mV (2.13%) at the west margin's row ends near (11.4, 22.9) um, beside tile 5's port links
    * - ``ir_top_vdd_sw.png``
      - VDD_SW at the top
-     - 11.49 mV (1.82%) at the supply pins of tile 4
+     - 11.48 mV (1.82%) at the supply pins of tile 4
    * - ``ir_top_vss.png``
      - VSS at the top
-     - 8.83 mV (1.40%) at the supply pins of tile 0
+     - 8.82 mV (1.40%) at the supply pins of tile 0
    * - ``ir_top_vdd_sw_off.png``
      - VDD at the top with VDD_SW off
-     - 12.88 mV (2.05%) at the same row ends near (11.4, 22.9) um
+     - 12.92 mV (2.05%) at the same row ends near (11.4, 22.9) um
    * - ``ir_tile_vdd.png``, ``ir_tile_vss.png``
      - VDD and VSS in the tile
-     - 2.96 mV (0.47%) at a clock buffer and 3.20 mV (0.51%) at the north edge near (21, 69) um
+     - 2.96 mV (0.47%) at a clock buffer and 3.19 mV (0.51%) at the north edge near (21, 69) um
 
 Known limits of this release
 ----------------------------
 
-Both ECO levels of release 1.2 give SIGNOFF PASS in all three modes, recorded and in the release run, as both levels of release 1.1 did, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Its margins are thin: +3.9 ps of setup at SS in ``func`` on the east links into tile 6 and +6.2 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +17.1 ps (``func_swoff``) and +18.8 ps (``func``) at worst in flat timing, and the top's worst hold in sign-off is +11.0 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. The other open items are listed in the README.
+Both spare levels of release 1.3 give SIGNOFF PASS in all three modes, recorded and in the release run, as the levels of releases 1.1 and 1.2 did, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Flat timing's margins are thin: +3.9 ps of setup at SS in ``func`` on the east links into tile 6 and +6.1 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +17.5 ps (``func_swoff``) and +18.7 ps (``func``) at worst in flat timing, and the top's worst hold in sign-off is +10.9 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. At the top 1,421 buffers and inverters lie more than 20 um from a spare group (section Spare cells). The other open items are listed in the README.

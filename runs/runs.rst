@@ -215,3 +215,14 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 3,824.1 tile
      - ``eco1.rst``
+   * - Spare cells, release 1.3
+     - 49d9ece
+     - both
+     - release 1.1 rebuilt from a fresh clone, ECO 1 and the spare step at both levels, the top's final timing, GDS and views on the spare tile, recorded whole sign-off of both spare levels, own scripts; release runs and hand-off views on the working build of the same scripts
+     - +13.5 tile, +21.5 top
+     - 0
+     - +10.0 tile, +10.9 top (FF)
+     - not reported by the incremental route
+     - 0
+     - 3,866.7 tile
+     - ``spare.rst``

@@ -31,6 +31,22 @@ cru_tile_eco1,setup_slack_ns,0.013563
 cru_tile_eco1,synth_cells,24101
 cru_tile_eco1,timed_endpoints,19197
 cru_tile_eco1,wire_length_um,209190
+cru_tile_spare,bench_credit_updates_per_port_cycle,1
+cru_tile_spare,bench_decision_latency_cycles,3
+cru_tile_spare,bench_decisions_per_port_cycle,1
+cru_tile_spare,cell_area_um2,3866.7
+cru_tile_spare,core_area_um2,7527.04
+cru_tile_spare,die_area_um2,7914.64
+cru_tile_spare,excepted_endpoints,4380
+cru_tile_spare,exceptions,6
+cru_tile_spare,hold_slack_ns,0.010029
+cru_tile_spare,max_delays_ns,1
+cru_tile_spare,period_ns,1
+cru_tile_spare,power_mw,8.90329
+cru_tile_spare,setup_slack_ns,0.013516
+cru_tile_spare,synth_cells,24101
+cru_tile_spare,timed_endpoints,19197
+cru_tile_spare,wire_length_um,209356
 cru_top,bench_congestion_latency_cycles,6
 cru_top,bench_credit_updates_per_port_cycle,1
 cru_top,bench_decision_latency_cycles,4
@@ -65,3 +81,20 @@ cru_top_eco1,setup_slack_ns,0.021534
 cru_top_eco1,synth_cells,4254
 cru_top_eco1,timed_endpoints,27306
 cru_top_eco1,wire_length_um,629313
+cru_top_spare,bench_congestion_latency_cycles,6
+cru_top_spare,bench_credit_updates_per_port_cycle,1
+cru_top_spare,bench_decision_latency_cycles,4
+cru_top_spare,bench_decisions_per_port_cycle,1
+cru_top_spare,cell_area_um2,2924.14
+cru_top_spare,core_area_um2,147076
+cru_top_spare,die_area_um2,147939
+cru_top_spare,excepted_endpoints,836
+cru_top_spare,exceptions,14
+cru_top_spare,hold_slack_ns,0.010939
+cru_top_spare,max_delays_ns,15.951
+cru_top_spare,period_ns,1
+cru_top_spare,power_mw,76.8515
+cru_top_spare,setup_slack_ns,0.021524
+cru_top_spare,synth_cells,4254
+cru_top_spare,timed_endpoints,27306
+cru_top_spare,wire_length_um,629557
