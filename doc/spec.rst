@@ -382,7 +382,7 @@ A group holds 11 spare cells and the two tie cells that hold their inputs. The g
      - 1 each
      -
 
-NAND and OAI inputs are tied high and all other inputs low, so each tie cell drives about half of the group's 24 inputs and every output is static. Outputs are left open. The flop's clock is tied low as well, so it draws no clock power and stays off the scan chains with its scan enable and scan input tied low. Sign-off reads it as a constant register, not an unclocked one. A trial that clocked each spare flop from the nearest leaf of ``core_clk`` instead added sinks to the trees of both levels, moved the top's mean clock arrival and with it every port budget, and left the top's views 23 ps short of setup, so the release ties the clock.
+The tie-high cell holds the 8 NAND and OAI inputs and the tie-low cell the other 17, so every output is static. Outputs are left open. The flop's clock is tied low as well, so it draws no clock power and stays off the scan chains with its scan enable and scan input tied low. Sign-off reads it as a constant register, not an unclocked one. A trial that clocked each spare flop from the nearest leaf of ``core_clk`` instead added sinks to the trees of both levels, moved the top's mean clock arrival and with it every port budget, and left the top's views 23 ps short of setup, so the release ties the clock.
 
 A group is 4.27 um wide and one row high. It goes whole into a run of free sites where one lies within 3 um of its planned centre, in the order NAND, OAI, tie high, tie low, inverters, buffer, NOR, AOI, XOR and flop, so that each tie cell sits beside the inputs that it holds. Elsewhere it goes in two pieces on nearby runs. Short tie nets push few routed nets aside, and the router moved fewer than one existing net a group at either level.
 

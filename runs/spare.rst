@@ -158,10 +158,10 @@ Runs
 
 ::
 
-   SIGNOFF PASS cru_tile_spare: CLEAN_TILE
-   SIGNOFF PASS cru_top_spare: CLEAN_TOP
+   SIGNOFF PASS cru_tile_spare: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cru_top_spare: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-Both rows are recorded in ``runs/signoff.csv``. The own scripts ran in the same ``make signoff`` on that build:
+Both rows are recorded in ``runs/signoff.csv``, equal to those of the working build. In the fresh clone ``lock`` found no locked originals to compare and was not applicable. It passed in the working build. The own scripts ran in the same ``make signoff`` on that build:
 
 - flat timing across the hierarchy, every mode at SS and FF (``PASS flat timing: every mode and corner meets setup and hold``);
 - the floorplan and scan target check, 18 items at the tile, all passed, and 35 at the top, of which ``spare/distance`` failed as above (``FAIL spare/distance: 1421 of 27962 logic cells lie over 20 um from a complete group on their supply, the worst rebuffer23062 (VDD) lies 65.58 um from the centre of group 20``);
@@ -169,7 +169,7 @@ Both rows are recorded in ``runs/signoff.csv``. The own scripts ran in the same 
 - VDD with VDD_SW off (1.641% of the top, ``PASS VDD with VDD_SW off``) and the IR budget (``IR BUDGET PASS``);
 - the four-state reset check of ECO 1's patched RTL, which release 1.3 keeps.
 
-make's exit status was 2, from the top's floorplan check alone.
+The run took 146 minutes, and make's exit status was 2, from the top's floorplan check alone.
 
 Before that run, the same commit's scripts had built the spare levels in the working build folder, where both levels gave SIGNOFF PASS (28 and 30 checks, the tile's and top's recorded rows), and ``signoff run --release`` then passed on both: RELEASE_LINES The working build's DEFs of both spare levels are byte for byte those of the clean run. ``make handoff`` on the working build wrote and checked every view of both spare levels: the abstracts (1,090 tile pins, 6,717 top pins), all six timing views with every port timed but the held ones, both levels' views in corner order, the capture-mask list (6,075 registers and 2 ports, as in release 1.2) and the lists of spare and tie cells. The IR maps in ``doc/`` and the layout pictures were drawn from that build's runs.
 
