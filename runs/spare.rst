@@ -171,6 +171,13 @@ Both rows are recorded in ``runs/signoff.csv``, equal to those of the working bu
 
 The run took 146 minutes, and make's exit status was 2, from the top's floorplan check alone.
 
-Before that run, the same commit's scripts had built the spare levels in the working build folder, where both levels gave SIGNOFF PASS (28 and 30 checks, the tile's and top's recorded rows), and ``signoff run --release`` then passed on both: RELEASE_LINES The working build's DEFs of both spare levels are byte for byte those of the clean run. ``make handoff`` on the working build wrote and checked every view of both spare levels: the abstracts (1,090 tile pins, 6,717 top pins), all six timing views with every port timed but the held ones, both levels' views in corner order, the capture-mask list (6,075 registers and 2 ports, as in release 1.2) and the lists of spare and tie cells. The IR maps in ``doc/`` and the layout pictures were drawn from that build's runs.
+Before that run, the same commit's scripts had built the spare levels in the working build folder, where both levels gave SIGNOFF PASS (28 and 30 checks, the tile's and top's recorded rows), and ``signoff run --release`` then passed on both:
 
-``.ci/run`` on a clean clone of commit 678739d with an empty home folder passed in 21 min 54 s, niced, while two sign-off runs and a clean-checkout build shared the machine. It runs the lock, design, bench, mutant and coverage checks of both levels with release 1.3's benches, the released RTL's bench and coverage, the four-state reset check of both, the released tile's flow and its equivalence proof, the tile ECO and the tile's spare step with the proof of each netlist, the early checks, and every own check's failing cases, the spare items' and the shifting spare flop among them.
+::
+
+   SIGNOFF PASS cru_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults      (--release)
+   SIGNOFF PASS cru_top_spare: 31 passed; not applicable: antenna, rebuilt, faults                      (--release)
+
+The working build's DEFs of both spare levels are byte for byte those of the clean run. ``make handoff`` on the working build wrote and checked every view of both spare levels: the abstracts (1,090 tile pins, 6,717 top pins), all six timing views with every port timed but the held ones, both levels' views in corner order, the capture-mask list (6,075 registers and 2 ports, as in release 1.2) and the lists of spare and tie cells. The IR maps in ``doc/`` and the layout pictures were drawn from that build's runs.
+
+``.ci/run`` on a clean clone of commit c312db2 with an empty home folder passed in 15 min 30 s while the top's release run shared the machine, and on commit 678739d in 21 min 54 s, niced, beside two sign-off runs and a clean-checkout build. It runs the lock, design, bench, mutant and coverage checks of both levels with release 1.3's benches, the released RTL's bench and coverage, the four-state reset check of both, the released tile's flow and its equivalence proof, the tile ECO and the tile's spare step with the proof of each netlist, the early checks, and every own check's failing cases, the spare items' and the shifting spare flop among them.

@@ -4,7 +4,7 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-Release 1.3 is commit RELEASE13. It is release 1.2 with spare cells in the routed databases of both levels, so that a fix found after the base layers are made needs new metal and via masks only. A script on each level's final database of release 1.2 places groups of eleven spare gates and a scan flop, with a tie-high and a tie-low cell that hold every input, on sites freed of fill, locks every other cell and routes only the new tie nets (`eco/spare.tcl`, `runs/spare.rst`). The tile takes 37 groups on a grid and beside each port's logic and selector, every tile cell within 19.1 um of one, and the top takes the 64 groups that the 3% share allows, every register and gate of the top within 20 um. The function, the netlist's logic, the pins, both outlines and every placed cell of release 1.2 are unchanged, and the final netlists are proved equal to ECO 1's patched RTL. The same release closes three bench weaknesses of release 1.2 by a patch on its benches and reference model (`eco/spare.patch`): the model applies a ring register write at the exact core edge that the interface now states, the tile's workload keeps every port live, and the top's error runs raise all three flags on tiles of both groups. One `make signoff` on a clean checkout of commit 49d9ece, which holds the same design, constraints and layout scripts as the release, rebuilt release 1.1 from the RTL, made ECO 1 and the spare step on it and gave **SIGNOFF PASS** at both spare levels in all three modes, recorded in `runs/signoff.csv`. `signoff run --release` passed on both levels of the working build of the same scripts, whose DEFs are the clean run's byte for byte. Every own script passed on that build but one item: the 20 um reach at the top, which no plan within the 3% share can meet (`signoff/pending`, below).
+Release 1.3 is commit a41b2dc. It is release 1.2 with spare cells in the routed databases of both levels, so that a fix found after the base layers are made needs new metal and via masks only. A script on each level's final database of release 1.2 places groups of eleven spare gates and a scan flop, with a tie-high and a tie-low cell that hold every input, on sites freed of fill, locks every other cell and routes only the new tie nets (`eco/spare.tcl`, `runs/spare.rst`). The tile takes 37 groups on a grid and beside each port's logic and selector, every tile cell within 19.1 um of one, and the top takes the 64 groups that the 3% share allows, every register and gate of the top within 20 um. The function, the netlist's logic, the pins, both outlines and every placed cell of release 1.2 are unchanged, and the final netlists are proved equal to ECO 1's patched RTL. The same release closes three bench weaknesses of release 1.2 by a patch on its benches and reference model (`eco/spare.patch`): the model applies a ring register write at the exact core edge that the interface now states, the tile's workload keeps every port live, and the top's error runs raise all three flags on tiles of both groups. One `make signoff` on a clean checkout of commit 49d9ece, which holds the same design, constraints and layout scripts as the release, rebuilt release 1.1 from the RTL, made ECO 1 and the spare step on it and gave **SIGNOFF PASS** at both spare levels in all three modes, recorded in `runs/signoff.csv`. `signoff run --release` passed on both levels of the working build of the same scripts, whose DEFs are the clean run's byte for byte. Every own script passed on that build but one item: the 20 um reach at the top, which no plan within the 3% share can meet (`signoff/pending`, below).
 
 Releases 1.1 (commit e14218e) and 1.2 (commit 61b8e6a) stay buildable and signable from this checkout. Release 1.1's RTL, benches, constraints and layout scripts are unchanged in `rtl/`, `tb/`, `constraints/` and `flow/`, `make` rebuilds its databases, and `make signoff-frozen` signs off both of its levels with its own scripts (`runs/closure.rst`). Release 1.2 is `eco/eco1.patch` and `eco/tile.tcl` on those databases, `make eco1-signoff` signs off its levels (`signoff/cru_tile_eco1.toml`, `signoff/cru_top_eco1.toml`, `runs/eco1.rst`) and `make eco1-handoff` writes its views. Release 1.3 starts from release 1.2's final databases, so `make signoff` builds all three. Neither older sign-off was run again for release 1.3. Release 1.0 (commit 6ab4346) signed off too, but left flat timing 0.9 ps short on one east port link into tile 7. What is closed and what is open is listed below.
 
@@ -68,6 +68,7 @@ Closed:
 - Global routing of the top before detailed routing without overflow, and no router violation after it or after the spare step at either level.
 - Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, the ATPG capture-mask list and the spare lists, each view read back by an own check that fails on a bad copy. Each level's three timing views are also held to their corner order, so that a fast view with slow delays, which would hide hold misses at the next level, fails the hand-off.
 - IR maps at 1.25 times full load of VDD, VDD_SW and VSS at the top, VDD with VDD_SW off, and the tile, each with its worst point, drawn from release 1.3's sign-off runs (`doc/ir_*.png`).
+- CI passed on a clean clone of commit c312db2 with an empty home folder in 15 min 30 s while the top's release run shared the machine. A first run of commit 678739d took 21 min 54 s, niced, beside two sign-off runs and a clean-checkout build.
 
 Open and weaknesses:
 
@@ -79,7 +80,6 @@ Open and weaknesses:
 - The top's check of the return after a clear allows 8 edges from the response rather than from the landing, and only `error_return` checks the exact edge C+8, for `ack_window` only. Some tests share a run, because sign-off takes 12 runs a level.
 - The tile's workload moves each port between congestion values 2 and 3 only, so the quantizer's share of the power figure is modest.
 - CI draws mutants on release 1.3's benches only. The released RTL keeps its bench and coverage in CI, and release 1.2's benches are not run there.
-- CI passed on a clean clone of commit 678739d with an empty home folder in 21 min 54 s, over the 20 minute aim, while two sign-off runs and a clean-checkout build shared the machine and the run itself was niced. Release 1.2's CI took 15 min 34 s beside one sign-off run.
 - Flat timing's setup margin is thin, as in release 1.2: +3.9 ps at SS in `func` on the east links into tile 6 (`ack_seq[402]`), whose hold buffers from release 1.1's last repair at FF cost them 23 ps, and +6.1 ps from `scan_in[11]` to the scan input of tile 5's first chain flop, which `func` times as well. Flat timing counts the input delays from the mean arrival of all the die's registers, the tiles' included, which sign-off leaves out.
 - The tiles' registers land 40 to 52 ps after the top's mean arrival at SS on the routed wires, and tiles 6 and 7 one buffer later still, which the hold repair of release 1.1 paid for with 664 more cells in the top than in release 1.0.
 - The top's own logic synthesizes to 4,252 cells, 58% over the corrected estimate of about 2,700. The decision register alone holds 640 of its 1,089 flops.
