@@ -295,7 +295,7 @@ Port budgets count from the mean clock arrival at the top's registers, as in the
 
 The skew over all the top's clock pins is 36 ps at SS and the worst clock slew 30 ps at TT. Inside the tile the registers are clocked 156 ps (SS), 117 ps (TT) and 95 ps (FF) after its ``core_clk`` pin on average.
 
-Both resets are synchronous and timed as ordinary inputs. A joint power-on reset must hold ``core_rst_n`` and ``ring_rst_n`` low together for at least 12 ns, and a reset of one domain alone must start at least 4 core cycles after the other domain's reset ends (interface specification, section Resets of one domain alone).
+Both resets are synchronous and timed as ordinary inputs. A joint power-on reset must hold ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles and at least 4 ``core_clk`` cycles, and a reset of one domain alone must start at least 4 core cycles after the other domain's reset ends (interface specification, section Resets of one domain alone).
 
 Power
 -----
@@ -367,7 +367,7 @@ The sequencer steps the group through power-up and power-down on ``core_clk`` (i
 
 The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks. While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.
 
-If ``pwr_sw_good`` falls while the supply is requested, the clamps, the fence and the ring bypass assert at most 4 core cycles later, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns that this takes at 1.0 GHz in section Loss of VDD_SW without a request.
+If ``pwr_sw_good`` falls in any state from ``SETTLE`` to ``BYPASS``, the clamps, the fence and the ring bypass assert at most 4 core cycles later, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns that this takes at 1.0 GHz in section Loss of VDD_SW without a request.
 
 IR drop
 ~~~~~~~

@@ -10,7 +10,7 @@ Timing conventions
 
 Every signal except ``pwr_sw_good`` is synchronous to one clock and is sampled on its rising edge. Edges are numbered per clock. "At edge N" means the value a register takes at edge N, which the outside world can sample at edge N+1. An input "in cycle N" is the value present before edge N+1, which the unit samples at edge N+1.
 
-Both resets are synchronous and active low. A reset is "asserted at edge R" when the reset input is low at edge R. It "ends at edge E" when E is the first edge at which the reset input is sampled high again. Registers take their reset values at every edge at which the reset is sampled low.
+Both resets are synchronous and active low. A reset is "asserted at edge R" when the reset input is low at edge R. It "ends at edge E" when E is the first edge at which the reset input is sampled high again. Registers take their reset values at every edge at which the reset is sampled low. A domain is in reset after every edge at which its reset is sampled low, up to the edge at which the reset ends.
 
 Clocks and resets
 -----------------
@@ -72,7 +72,7 @@ All port-link signals are on ``core_clk``. Each port has eight virtual channels 
    * - ``link_replay_valid``, ``link_replay_seq``
      - 1, 8
      - out
-     - One-cycle replay request. The link restarts transmission at sequence ``link_replay_seq``, which holds its last value while ``link_replay_valid`` is 0.
+     - One-cycle replay request. The link restarts transmission at sequence ``link_replay_seq``, which resets to 0 and holds its last value while ``link_replay_valid`` is 0.
 
 The link layer is outside the block and takes one cycle each way. It samples ``link_vc_avail`` and ``link_tx_allow`` at edge N+1 (the value registered at edge N) and, if it launches, drives ``tx_valid`` in cycle N+1, which the unit counts at edge N+2. So one launch can be in flight that the counters do not yet show. The outputs below subtract it.
 
@@ -85,10 +85,10 @@ At each edge, for each VC of an enabled port:
 
 - A launch on ``v`` adds one. A return on ``v`` subtracts one. Both on the same VC in the same cycle leave the count unchanged, unless the count is 0.
 - A return on a VC whose count is 0 is an underflow: the return is dropped and ``STATUS.cred_underflow`` is set. A launch in the same cycle on the same VC is still counted, so the count becomes 1.
-- A launch on a VC whose count is already 127 is dropped and ``STATUS.overrun`` is set. A launch and a return on that VC in one cycle leave it at 127 and also set ``STATUS.overrun``. A launch on a VC that had ``link_vc_avail`` low two cycles earlier is counted normally and also sets ``STATUS.overrun``.
+- A launch on a VC whose count is already 127 is dropped and ``STATUS.overrun`` is set. The drop concerns the count only. The retry tracker still numbers the flit. A launch and a return on that VC in one cycle leave it at 127 and also set ``STATUS.overrun``. A launch on a VC that had ``link_vc_avail`` low two cycles earlier is counted normally and also sets ``STATUS.overrun``.
 - ``link_vc_avail[v]`` registered at edge N is 1 when ``limit[v] - out[v] - inflight[v] > 0``, where ``out[v]`` is the count taken at edge N and ``inflight[v]`` is 1 if ``link_vc_avail[v]`` was 1 at edge N-1, else 0. The subtraction is signed, so a limit below the count gives 0.
 
-A disabled port (``PORT_CTRL.enable`` = 0) holds every count at 0, drives ``link_vc_avail`` and ``link_tx_allow`` to 0, and ignores returns, launches, ACKs and NAKs without flagging them. Enabling a port starts from zero counts. Software writes the limits first, then writes ``STATUS`` with 1 in bits [2:0] to clear the three error flags, and then sets the enable. The clear is part of the sequence from release 1.2, because a flag left from before the port was disabled now holds its congestion value at 7 (section Congestion value). A written limit, depth or enable is used by the port logic from the edge after the register loads it. Because the write crosses from ``ring_clk``, that edge cannot be predicted from the host port, so a testbench must accept either value around a write. A new limit below the count drives the VC's ``link_vc_avail`` to 0 until returns bring the count below the limit.
+A disabled port (``PORT_CTRL.enable`` = 0) holds every count at 0, drives ``link_vc_avail`` and ``link_tx_allow`` to 0, and ignores returns, launches, ACKs and NAKs without flagging them. Enabling a port starts from zero counts. Software writes the limits first, then writes ``STATUS`` with 1 in bits [2:0] to clear the three error flags, and then sets the enable. The clear is part of the sequence from release 1.2, because a flag left from before the port was disabled now holds its congestion value at 7 (section Congestion value). A value written to any tile register (a limit, depth or enable, ``QUANT_WEIGHT``, ``THRESH`` or ``HOP_BIAS``) is used by the tile's logic from the edge after the register loads it. Because the write crosses from ``ring_clk``, that edge cannot be predicted from the host port, so a testbench must accept either value around a write. A new limit below the count drives the VC's ``link_vc_avail`` to 0 until returns bring the count below the limit.
 
 The deficit of a port is the sum of ``out[v]`` over its eight VCs (0 to 1016).
 
@@ -230,6 +230,24 @@ The host reaches every register through ``cru_top``'s host port on ``ring_clk``.
 
 A command gets exactly one response. An error response is given for a target from 9 to 15, for a target 4 to 7 while the switched group is bypassed, for an address that the target does not decode, and for a command outstanding when the group is forced into bypass. Error responses carry data 0.
 
+At the rated clocks a command taken at edge A gets its response as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``ring_rsp_valid`` registered at edge
+   * - A tile, switched group joined
+     - A+19
+   * - A tile, switched group bypassed
+     - A+15
+   * - Target 8
+     - A+4
+   * - A target that the master answers with an error itself (9 to 15, or 4 to 7 while bypassed)
+     - A
+
+The time is the same for every tile, because every packet goes round the whole ring. A tile access crosses to ``core_clk`` and back twice (the request's rise and fall), and target 8 once. Each crossing takes three ``core_clk`` cycles on the core side, so a slower ``core_clk`` lengthens both, and a synchronizer stage that resolves a cycle late adds one cycle of its clock.
+
 Ring links between nodes (tile level ``ring_in_*`` and ``ring_out_*``) carry 16-bit beats. A packet is three beats on consecutive cycles, with ``ring_*_first`` = 1 on the header beat only:
 
 .. list-table::
@@ -260,7 +278,7 @@ Ring links between nodes (tile level ``ring_in_*`` and ``ring_out_*``) carry 16-
      - [15:0]
      - data[15:0]
 
-A tile node forwards every beat with one ``ring_clk`` cycle of latency, except a command packet whose target equals ``tile_id``. That packet is held in the node while the access crosses to ``core_clk`` through a request and acknowledge handshake, and the node then sends the response packet (same tag, write bit, target and address, kind 1 or 2, data as the response) on three consecutive cycles, once the core side's acknowledge has fallen again. An access to a tile takes about ten ``ring_clk`` cycles. ``ring_cmd_ready`` rises at the edge after the response. A node drops beats until it sees a header after its ring reset ends, so a node that leaves reset mid-packet waits for the next header. A node in reset drives ``ring_out_valid`` = 0.
+A tile node forwards every beat with one ``ring_clk`` cycle of latency, except a command packet whose target equals ``tile_id``. That packet is held in the node while the access crosses to ``core_clk`` through a request and acknowledge handshake, and the node then sends the response packet (same tag, write bit, target and address, kind 1 or 2, data as the response) on three consecutive cycles, once the core side's acknowledge has fallen again. ``ring_cmd_ready`` rises at the edge after the response. A node drops beats until it sees a header after its ring reset ends, so a node that leaves reset mid-packet waits for the next header. A node in reset drives ``ring_out_valid`` = 0.
 
 Only one packet is in the ring at a time, so the ring has no backpressure. The order is the master, tiles 0 to 3, then tiles 4 to 7 as one group, then the master again. While the group is bypassed, the master takes tile 3's output, and tile 4's ``ring_in_valid`` is held at 0.
 
@@ -286,7 +304,7 @@ All tile registers are in the ``core_clk`` domain, written and read through the 
      - ``PORT_CTRL``
      - [0] enable, [15:8] depth
      - 0
-     - Port enable and replay depth. A depth above 128 is taken as 128.
+     - Port enable and replay depth. A depth above 128 is taken as 128 and reads back as written.
    * - 0x18
      - ``QUANT_WEIGHT``
      - [2:0]
@@ -315,7 +333,7 @@ All tile registers are in the ``core_clk`` domain, written and read through the 
 
 ``STATUS`` bits: [0] ``cred_underflow`` (sticky), [1] ``overrun`` (sticky), [2] ``ack_window`` (sticky), [6:4] congestion value, [15:8] occupancy, [23:16] ``next_seq``, [31:24] ``oldest``. A sticky flag that is set and cleared in the same cycle stays set. From release 1.2 any set flag holds the port's congestion value at 7 (section Congestion value). A write to a read-only field is ignored without an error.
 
-Unused bits read as 0. A write response returns the data as written.
+Unused bits read as 0. A read takes every field of the register at one ``core_clk`` edge. A write response returns the data as written.
 
 Top registers
 -------------
@@ -337,19 +355,21 @@ Target 8. They live in the power sequencer, on ``core_clk``, and are reset only 
      - Software asks for the switched group on (1) or off (0).
    * - 0x01
      - ``PWR_STATUS``
-     - [3:0] state, [4] power good, [5] ``lost`` (sticky), [6] bypass (the ring master's state, synchronized), [7] clamp (before the ``scan_mode`` forcing)
+     - [3:0] state, [4] power good (as the synchronizer shows it), [5] ``lost`` (sticky), [6] bypass (the ring master's state, synchronized), [7] clamp (before the ``scan_mode`` forcing)
      - see states
      - Read only, except that writing 1 to bit 5 clears ``lost``.
    * - 0x02
      - ``SETTLE``
      - [15:0]
      - 1024
-     - Core cycles from power good (as the synchronizer shows it) to the clock enable. 0 acts as 1.
+     - The sequencer enters ``SETTLE`` at the edge after the synchronizer shows power good and stays ``SETTLE`` cycles in it. 0 acts as 1.
    * - 0x03
      - ``DRAIN``
      - [15:0]
      - 64
-     - Core cycles of the fence before power-down goes on. Values below 8 are taken as 8.
+     - Core cycles of the fence before power-down goes on. Values below 8 are taken as 8 and read back as written.
+
+A new value of ``SETTLE`` or ``DRAIN`` applies at once, also to a running count, and one at or below the count already reached ends the state at the next edge. Unused bits read as 0.
 
 Switched group and power sequencing
 -----------------------------------
@@ -464,11 +484,11 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
      - on
      - 4 cycles, then ``OFF``
 
-Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63.
+Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The ring master switches only while no command is outstanding, and ``BYPASS`` and ``JOIN`` last until the sequencer sees it switch. At the rated clocks, once no command is outstanding, that takes about 11 to 15 core cycles from the edge that enters the state. Up to 3 ``ring_clk`` cycles are spent in the master's synchronizer and switch, and 3 ``core_clk`` cycles in the sequencer's synchronizer and state register, so a slower ``core_clk`` lengthens it. A synchronizer stage that resolves a cycle late adds one cycle of its clock. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63.
 
 Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group. ``pwr_sw_req`` falls only after the group is clamped, in reset and without clocks, so the board may turn VDD_SW off once it has fallen.
 
-If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command. After the error response for a command to tiles 0 to 3, ``ring_cmd_ready`` stays 0 until the old response has passed tile 3, so that the next command never meets it in the ring.
+If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. A command whose path does not pass the group, because the master was already in bypass, or whose response has already reached the master, is answered normally. A command to tiles 0 to 3 that gets the error may still have been carried out. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command. After the error response for a command to tiles 0 to 3, ``ring_cmd_ready`` stays 0 until the old response has passed tile 3, so that the next command never meets it in the ring.
 
 The board must keep VDD_SW within its operating range for at least 100 ns after ``pwr_sw_good`` falls without a request. Clamps assert at most 4 core cycles after the fall, and the rest is margin for the synchronizer and the clamp wiring.
 
@@ -479,10 +499,10 @@ Resets of one domain alone
 
 - ``core_rst_n`` alone: every ``core_clk`` register of every tile takes its reset value. Counters, sequence numbers, limits, enables and sticky flags are cleared, so every port is disabled and must be programmed again. The top's collect register takes 7 for every port. The sequencer, its registers and the switched group's power state are unchanged. A ring access that is waiting on a tile's core side waits until the reset ends and is then carried out, so a write can land after the reset. An access that was carried out before the reset is not carried out again, and a read returns the value read before the reset.
 - ``ring_rst_n`` alone: the ring master and every ring node take their reset values, except the ring master's bypass state and its synchronizers from the sequencer, which have no reset and follow the sequencer, so that bypass keeps matching the group's power state. The command in flight gets no response, and the host must send it again. A write that had reached the core side stays done. Tile registers, the sequencer and the switched group are unchanged. The group's ring nodes stay in reset until the group's ring reset release passes its synchronizer again.
-- The sequencer sees ``ring_rst_n`` through a two-stage ``core_clk`` synchronizer and takes the two resets low together for the joint reset. A joint (power-on) reset must hold both ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles (12 ns), so that every ring register takes a reset edge and the sequencer sees the pair. A reset of one domain alone must begin at least 4 ``core_clk`` cycles after a reset of the other domain ends, because until then the sequencer still sees the other reset through its synchronizer and takes the pair for a joint reset.
+- The sequencer sees ``ring_rst_n`` through a two-stage ``core_clk`` synchronizer and takes the two resets low together for the joint reset. A joint (power-on) reset must hold both ``core_rst_n`` and ``ring_rst_n`` low together for at least 3 ``ring_clk`` cycles and at least 4 ``core_clk`` cycles, so that every ring register takes a reset edge and the sequencer sees the pair. A reset of one domain alone must begin at least 4 ``core_clk`` cycles after a reset of the other domain ends, because until then the sequencer still sees the other reset through its synchronizer and takes the pair for a joint reset.
 - While a domain is in reset its ports accept nothing: ``req_ready``, every valid and ``ring_cmd_ready`` are 0, and congestion is 7.
 - The top's decision register is reset by ``core_rst_n`` at the same edges as the tiles. ``dec_valid``, ``dec_port`` and ``dec_cand`` are 0 at every edge at which ``core_rst_n`` is sampled low, and stay 0 until the first decision after the reset.
-- The first request, credit return, launch or ring command in the first cycle after the reset ends is taken normally.
+- The first request, credit return, launch or ring command in the first cycle after the reset ends is taken normally. For a ring command after a ring reset alone this holds at the rated clocks. With a slower ``core_clk``, such as 40 MHz in bring-up, the host waits at least 4 ``core_clk`` cycles after the ring reset ends before it sends the next command.
 
 Scan
 ----
@@ -515,4 +535,4 @@ Scan
      - top
      - Switched ``ring_clk``: ring chains of tiles 4 to 7, each through its tile's clamp.
 
-In the RTL the tile's ``scan_out`` is 0 and the chains are stitched in the layout. Synchronizer stages are not scanned.
+In the RTL every ``scan_out`` of both levels is 0, and the chains are stitched in the layout. Synchronizer stages are not scanned.

@@ -245,35 +245,26 @@ With six candidates the synthesized area is 3,206 um² (24,035 cells at the flow
 Pins
 ~~~~
 
-Port-link pins are on the west edge in port order. Decisions, congestion, broadcast, ring, scan, clocks, resets and ``tile_id`` are on the north edge. We count a slot as every second routing track of the edge's pin layers, to leave the neighbours for pin access. The west edge uses the horizontal layers M2, M4 and M6 and the north edge the vertical layers M3 and M5.
+Port-link pins are on the west edge in port order. Decisions, congestion, broadcast, ring, scan, clocks, resets and ``tile_id`` are on the north edge. We count a slot as every second routing track of the edge's pin layers, to leave the neighbours for pin access. The west edge uses the horizontal layers M4 and M6 and the north edge the vertical layer M5.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layers
      - Pins
-     - Slots at 63 / 95 um
+     - Slots on the built 108.97 x 72.63 um tile
      - Use
-     - Slots at 68 / 102 um
-     - Use
-   * - West, ``CANDIDATES`` = 4
-     - 600 (75 a port)
-     - 1,965
-     - 31%
-     - 2,121
-     - 28%
-   * - West, ``CANDIDATES`` = 6
+   * - West
+     - M4, M6
      - 744 (93 a port)
-     - 1,965
-     - 38%
-     - 2,121
-     - 35%
+     - 1,320
+     - 56%
    * - North
+     - M5
      - 346
-     - 2,309
-     - 15%
-     - 2,479
-     - 14%
+     - 1,135
+     - 30%
 
 The north edge carries 80 decision pins, 24 ``cong_out``, 192 ``cong_in``, 36 ring, 7 scan, 4 clock and reset, and 3 ``tile_id``. Inside, data flows from the west band (credit, retry, quantizer and request registers) through the selectors and the table to the decision registers along the north edge.
 
@@ -565,7 +556,7 @@ The exact rules are in the interface specification, section Resets of one domain
 
 - A reset of ``core_clk`` alone clears every tile register, counter and sequence number and every port enable, so software must program the limits again and set the enables. Readback shows every port disabled. The collect register takes 7 for every port. A ring access waiting on a tile's core side completes after the reset ends.
 - A reset of ``ring_clk`` alone resets the ring master and nodes. The command in flight gets no response and the host sends it again. Tile registers are kept. The group's ring nodes wait for their synchronized release.
-- While a domain is in reset its ports accept nothing (every ready and valid is 0 and congestion is 7), and the first transfer in the first cycle after the reset ends is taken normally.
+- While a domain is in reset its ports accept nothing (every ready and valid is 0 and congestion is 7), and the first transfer in the first cycle after the reset ends is taken normally at the rated clocks.
 
 The link layer outside must be brought back in step before software enables a port again, since the tile keeps no credit or sequence state across a core reset.
 
@@ -618,7 +609,7 @@ The fence forces the group's values to 7 at the collect register and holds the g
 Loss of VDD_SW without a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If power good falls while the supply is requested, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding command with exactly one error response, and discards the old packet by its tag if it returns.
+If power good falls in any state from ``SETTLE`` to ``BYPASS``, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding command with exactly one error response, and discards the old packet by its tag if it returns.
 
 The board must keep VDD_SW in range until the clamps hold every output. The warning time follows from the synchronizer:
 
