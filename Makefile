@@ -18,25 +18,17 @@ SIGNOFF_FLAGS ?=
 CHECK_BUILD ?= build/check
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-# The released RTL keeps its bench and coverage in CI. Its mutants were all caught at release 1.1, and CI
-# draws them on the patched RTL, which is the delivered design (eco1-function).
-FROZEN_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
-.PHONY: test function early floorplan floorplan-top floorplan-cases model signoff signoff-frozen signoff-tile signoff-top top-sources clean
+.PHONY: test early floorplan floorplan-top floorplan-cases model signoff signoff-tile signoff-top top-sources clean
 .PHONY: xprop scan-sim readme-picture ir-budget ir-maps ir-pictures
 
-# The top's mutants on the delivered benches are the longest job, so make starts them first. Release 1.3 keeps
-# ECO 1's RTL, and its benches replace ECO 1's, so mutants are drawn with those.
-test: spare-function-top function xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases \
+# The top's mutants are the longest job, so make starts them first. The delivered tile is ECO 1's patched copy,
+# so the benches and mutants run on that copy.
+test: spare-function-top xprop tile-place-global tile-equiv-place early floorplan floorplan-cases ir-cases \
   view-corners spare-function-tile eco1-xprop spare-tile spare-cases spare-scan-case
 
 $(CHECK_BUILD):
 	mkdir -p $@
-
-# FUNCTION
-function: | $(CHECK_BUILD)
-	$(SIGNOFF) run signoff/cru_tile.toml --only $(FROZEN_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_tile-function
-	$(SIGNOFF) run signoff/cru_top.toml --only $(FROZEN_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_top-function
 
 # FOUR-STATE RESET CHECK
 # Each level runs from registers at X through reset and must show no control output unknown afterwards.
@@ -322,15 +314,10 @@ top-sources: top-floorplan
 signoff-top: signoff-tile top-gds top-sources floorplan-top | $(CHECK_BUILD)
 	$(SIGNOFF) run signoff/cru_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/cru_top
 
-# The delivered design is release 1.3: release 1.1 with ECO 1 (eco/eco1.mk) and the spare cells (eco/spare.mk),
-# so make signoff rebuilds release 1.1, makes both steps and signs off the spare levels. eco1-signoff signs off
-# release 1.2 and signoff-frozen release 1.1.
+# The delivered tile is release 1.1's with ECO 1 (eco/eco1.mk) and the spare cells (eco/spare.mk), and the
+# delivered top is laid out from the RTL in rtl/top and then takes its spare cells. make signoff builds both and
+# signs off the spare levels.
 signoff: spare-signoff
-
-signoff-frozen:
-	status=0; $(MAKE) -j 2 signoff-top || status=1; \
-	  $(MAKE) -k top-flat-timing top-ir-switched-off ir-budget ir-maps xprop scan-sim || status=1; \
-	  exit $$status
 
 # IR BUDGET AND MAPS
 # The drops of both levels add, so the tile's and the top's drop of each rail, and VDD's with VDD_SW off, are

@@ -1,16 +1,16 @@
 {
   "top": "cru_tile",
   "files": [
-    "build/spare/src/rtl/lib/cru_pkg.sv",
-    "build/spare/src/rtl/lib/cdc_sync.sv",
-    "build/spare/src/rtl/tile/port_credit.sv",
-    "build/spare/src/rtl/tile/retry_tracker.sv",
-    "build/spare/src/rtl/tile/congestion_quantizer.sv",
-    "build/spare/src/rtl/tile/congestion_table.sv",
-    "build/spare/src/rtl/tile/route_selector.sv",
-    "build/spare/src/rtl/tile/ring_node.sv",
-    "build/spare/src/rtl/tile/tile_config.sv",
-    "build/spare/src/rtl/tile/cru_tile.sv"
+    "build/eco1/src/rtl/lib/cru_pkg.sv",
+    "build/eco1/src/rtl/lib/cdc_sync.sv",
+    "build/eco1/src/rtl/tile/port_credit.sv",
+    "build/eco1/src/rtl/tile/retry_tracker.sv",
+    "build/eco1/src/rtl/tile/congestion_quantizer.sv",
+    "build/eco1/src/rtl/tile/congestion_table.sv",
+    "build/eco1/src/rtl/tile/route_selector.sv",
+    "build/eco1/src/rtl/tile/ring_node.sv",
+    "build/eco1/src/rtl/tile/tile_config.sv",
+    "build/eco1/src/rtl/tile/cru_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,8 +40,8 @@
   "bench": {
     "top": "cru_tile_tb",
     "files": [
-      "build/spare/src/tb/model/cru_model_pkg.sv",
-      "build/spare/src/tb/tile/cru_tile_tb.sv"
+      "build/eco1/src/tb/model/cru_model_pkg.sv",
+      "build/eco1/src/tb/tile/cru_tile_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -60,7 +60,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/spare/src/tb/model/cru_model_pkg.sv",
+  "model": "build/eco1/src/tb/model/cru_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

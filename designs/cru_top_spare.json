@@ -1,24 +1,24 @@
 {
   "top": "cru_top",
   "files": [
-    "build/spare/src/rtl/lib/cru_pkg.sv",
-    "build/spare/src/rtl/lib/cdc_sync.sv",
-    "build/spare/src/rtl/lib/clock_gate.sv",
-    "build/spare/src/rtl/lib/iso_clamp_low.sv",
-    "build/spare/src/rtl/lib/iso_clamp_high.sv",
-    "build/spare/src/rtl/tile/port_credit.sv",
-    "build/spare/src/rtl/tile/retry_tracker.sv",
-    "build/spare/src/rtl/tile/congestion_quantizer.sv",
-    "build/spare/src/rtl/tile/congestion_table.sv",
-    "build/spare/src/rtl/tile/route_selector.sv",
-    "build/spare/src/rtl/tile/ring_node.sv",
-    "build/spare/src/rtl/tile/tile_config.sv",
-    "build/spare/src/rtl/tile/cru_tile.sv",
-    "build/spare/src/rtl/top/congestion_collect.sv",
-    "build/spare/src/rtl/top/power_sequencer.sv",
-    "build/spare/src/rtl/top/ring_master.sv",
-    "build/spare/src/rtl/top/decision_register.sv",
-    "build/spare/src/rtl/top/cru_top.sv"
+    "build/eco1/src/rtl/lib/cru_pkg.sv",
+    "build/eco1/src/rtl/lib/cdc_sync.sv",
+    "build/eco1/src/rtl/lib/clock_gate.sv",
+    "build/eco1/src/rtl/lib/iso_clamp_low.sv",
+    "build/eco1/src/rtl/lib/iso_clamp_high.sv",
+    "build/eco1/src/rtl/tile/port_credit.sv",
+    "build/eco1/src/rtl/tile/retry_tracker.sv",
+    "build/eco1/src/rtl/tile/congestion_quantizer.sv",
+    "build/eco1/src/rtl/tile/congestion_table.sv",
+    "build/eco1/src/rtl/tile/route_selector.sv",
+    "build/eco1/src/rtl/tile/ring_node.sv",
+    "build/eco1/src/rtl/tile/tile_config.sv",
+    "build/eco1/src/rtl/tile/cru_tile.sv",
+    "build/eco1/src/rtl/top/congestion_collect.sv",
+    "build/eco1/src/rtl/top/power_sequencer.sv",
+    "build/eco1/src/rtl/top/ring_master.sv",
+    "build/eco1/src/rtl/top/decision_register.sv",
+    "build/eco1/src/rtl/top/cru_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,8 +48,8 @@
   "bench": {
     "top": "cru_top_tb",
     "files": [
-      "build/spare/src/tb/model/cru_model_pkg.sv",
-      "build/spare/src/tb/top/cru_top_tb.sv"
+      "build/eco1/src/tb/model/cru_model_pkg.sv",
+      "build/eco1/src/tb/top/cru_top_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/spare/src/tb/model/cru_model_pkg.sv",
+  "model": "build/eco1/src/tb/model/cru_model_pkg.sv",
   "macros": [
     "cru_tile"
   ],

@@ -1,6 +1,7 @@
 # ECO 1: ERROR PORTS REPORT UNAVAILABLE
-# The frozen RTL and benches of release 1.1 stay in rtl/ and tb/. The change is a patch on a copy of both, and
-# the copy is refreshed only where its content changes, so that the stages that read it rerun only then.
+# The tile's frozen RTL of release 1.1 stays in rtl/tile. The change is a patch on a copy of rtl/ and tb/, and the
+# copy is refreshed only where its content changes, so that the stages that read it rerun only then. The benches
+# in tb/ already hold the patch's bench changes and those of later releases, so only its RTL part is applied.
 ECO1_PATCH := eco/eco1.patch
 ECO1_SOURCE := build/eco1/src
 
@@ -10,7 +11,7 @@ eco1-source:
 	rm -rf $(ECO1_SOURCE).new
 	mkdir -p $(ECO1_SOURCE).new $(ECO1_SOURCE)
 	cp -r rtl tb $(ECO1_SOURCE).new/
-	patch -p1 -s -d $(ECO1_SOURCE).new < $(ECO1_PATCH)
+	awk '/^diff --git / {keep = $$3 ~ /^a\/rtl\//} keep' $(ECO1_PATCH) | patch -p1 -s -d $(ECO1_SOURCE).new
 	rsync -rc --delete $(ECO1_SOURCE).new/ $(ECO1_SOURCE)/
 	rm -rf $(ECO1_SOURCE).new
 

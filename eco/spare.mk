@@ -1,19 +1,8 @@
-# SPARE CELLS: RELEASE 1.3
-# The RTL is release 1.2's, and only the benches and the reference model change, by a patch on a copy of ECO 1's
-# sources. The copy is refreshed by content.
-SPARE_PATCH := eco/spare.patch
-SPARE_SOURCE := build/spare/src
-
+# SPARE CELLS
+# The spare levels take ECO 1's patched copy of the sources, whose benches are those in tb/.
 .PHONY: spare-source
 
 spare-source: eco1-source
-	rm -rf $(SPARE_SOURCE).new
-	mkdir -p $(SPARE_SOURCE).new $(SPARE_SOURCE)
-	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(SPARE_SOURCE).new/
-	patch -p1 -s -d $(SPARE_SOURCE).new < $(SPARE_PATCH)
-	diff -r $(ECO1_SOURCE)/rtl $(SPARE_SOURCE).new/rtl
-	rsync -rc --delete $(SPARE_SOURCE).new/ $(SPARE_SOURCE)/
-	rm -rf $(SPARE_SOURCE).new
 
 # FUNCTION ON THE PATCHED BENCHES
 .PHONY: spare-function spare-function-tile spare-function-top

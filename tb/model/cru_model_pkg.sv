@@ -180,7 +180,7 @@ package cru_model_pkg;
       int score;
       n.cong[p] = s.stage_live[p] ? level(s.stage_score[p], s.thresh) : CONG_UNAVAILABLE;
       score = int'(s.weight) * deficit(s, p) + int'(SEQ_BITS'(s.next_seq[p] - s.oldest[p]));
-      n.stage_live[p] = s.enable[p];
+      n.stage_live[p] = s.enable[p] && s.sticky[p] == '0;
       n.stage_score[p] = SCORE_BITS'(score);
     end
 
@@ -359,9 +359,18 @@ package cru_model_pkg;
   endfunction
 
   // CORE SIDE OF ONE TILE
-  // The edge at which a ring access reaches the core registers is free, so
-  // the model keeps one state for every landing edge that the outputs have
-  // not yet ruled out.
+  // The bench gives the time of the ring edge at which the node raises its
+  // request. The access then reaches the core registers at exactly the third
+  // core edge after it (two synchronizer stages and the register write), or
+  // at the first edge after that outside a core reset. A core edge in the
+  // same time step as the request edge may or may not sample it, so both
+  // landings stay candidates then. An access without that time, such as one
+  // that a forced bypass may cut short, may land at any edge until its
+  // response, unless the model is built for exact landings only. The model
+  // keeps one state for every landing edge that the outputs have not yet
+  // ruled out.
+  localparam real TIE_NS = 0.0005;
+
   class cru_tile_model;
     int unsigned tile_id;
     tile_state_t states[$];
@@ -375,8 +384,16 @@ package cru_model_pkg;
     bit [31:0] access_data;
     bit read_values[bit [31:0]];
 
-    function new(int unsigned tile_id = 0);
+    bit exact_only;                     // an access lands only at its request's edge
+    bit request_raised;
+    real request_ns;
+    int unsigned edges_after;           // core edges after the request edge
+    bit edge_tied;                      // a core edge in the request's time step
+    bit read_taken;
+
+    function new(int unsigned tile_id = 0, bit exact_only = 1'b0);
       this.tile_id = tile_id;
+      this.exact_only = exact_only;
       states.push_back(reset_state());
       applied.push_back(1'b0);
     endfunction
@@ -395,25 +412,64 @@ package cru_model_pkg;
     endfunction
 
     // EDGE
-    function void step(tile_in_t in);
+    // edge_ns is the time of the core edge.
+    function void step(tile_in_t in, real edge_ns);
       int unsigned count = states.size();
+      bit may_land;
+      bit must_land;
+
+      // landing edge
+      if (access_open && request_raised) begin
+        if (edge_ns > request_ns + TIE_NS) edges_after++;
+        else if (edge_ns > request_ns - TIE_NS) edge_tied = 1'b1;
+      end
+      if (request_raised) begin
+        may_land = access_open && in.rst_n === 1'b1 && edges_after + int'(edge_tied) >= 3;
+        must_land = may_land && edges_after >= 3;
+      end else begin
+        may_land = access_open && !exact_only && access_write && access_data_known && in.rst_n === 1'b1;
+        must_land = 1'b0;
+      end
+
+      // a read takes the registers as they stand before its landing edge
+      if (request_raised && may_land && !access_write && !read_taken) begin
+        collect_read();
+        read_taken = must_land;
+      end
+
       for (int k = 0; k < count; k++) begin
         tile_state_t s = states[k];
         step_state(s, in);
         states[k] = s;
       end
 
-      // a pending write may land at this edge, never at a reset edge
-      if (access_open && access_write && access_data_known && address_mapped(access_addr) &&
-          in.rst_n === 1'b1) begin
+      if (may_land && access_write && access_data_known && address_mapped(access_addr)) begin
         for (int k = 0; k < count; k++) begin
           tile_state_t s = states[k];
           if (applied[k]) continue;
           write_register(s, access_addr, access_data);
           add_state(s, 1'b1);
         end
+        if (must_land) drop_unapplied();
       end
-      collect_read();
+      if (!request_raised && !exact_only) collect_read();
+    endfunction
+
+    function void drop_unapplied();
+      tile_state_t kept[$];
+      foreach (states[k]) if (applied[k]) kept.push_back(states[k]);
+      states = kept;
+      applied.delete();
+      foreach (states[k]) applied.push_back(1'b1);
+    endfunction
+
+    // The node raises the open access's request at the ring edge at time at_ns.
+    function void raise_request(real at_ns);
+      request_raised = 1'b1;
+      request_ns = at_ns;
+      edges_after = 0;
+      edge_tied = 1'b0;
+      read_values.delete();
     endfunction
 
     function void add_state(tile_state_t s, bit is_applied);
@@ -468,8 +524,10 @@ package cru_model_pkg;
       access_data = '0;
       access_data_known = 1'b0;
       access_optional = 1'b0;
+      request_raised = 1'b0;
+      read_taken = 1'b0;
       read_values.delete();
-      collect_read();
+      if (!exact_only) collect_read();
     endfunction
 
     function void set_access_data(bit [31:0] data);
@@ -477,11 +535,21 @@ package cru_model_pkg;
       access_data_known = 1'b1;
     endfunction
 
-    // A ring reset drops the command. A write that has its data may still
-    // have reached the core side, and it stays open until the next access.
-    function void abandon_access();
-      if (access_open && access_write && access_data_known) access_optional = 1'b1;
-      else access_open = 1'b0;
+    // A ring reset drops the command. A request raised before the reset edge
+    // (at time reset_ns, or -1 when not known) still lands at its own edge.
+    // Without a request time, a write that has its data may still have
+    // reached the core side, and it stays open until the next access.
+    function void abandon_access(real reset_ns = -1.0);
+      if (!access_open) return;
+      if (request_raised) begin
+        if (reset_ns >= 0.0 && reset_ns < request_ns + TIE_NS) access_open = 1'b0;
+      end else if (exact_only) begin
+        access_open = 1'b0;
+      end else if (access_write && access_data_known) begin
+        access_optional = 1'b1;
+      end else begin
+        access_open = 1'b0;
+      end
     endfunction
 
     function void finish_access(bit keep_unapplied);
@@ -576,11 +644,12 @@ package cru_model_pkg;
       this.core = core;
     endfunction
 
-    function void step(bit rst_n, bit in_valid, bit in_first, bit [RING_BITS-1:0] in_data);
+    // edge_ns is the time of the ring edge that takes these inputs.
+    function void step(bit rst_n, bit in_valid, bit in_first, bit [RING_BITS-1:0] in_data, real edge_ns);
       expect_valid = 1'b0;
       expect_first = 1'b0;
       if (!rst_n) begin
-        if (held) core.abandon_access();
+        if (held) core.abandon_access(edge_ns);
         synced = 1'b0;
         in_packet = 1'b0;
         held = 1'b0;
@@ -610,6 +679,7 @@ package cru_model_pkg;
           if (beat == 2) begin
             held_complete = 1'b1;
             core.set_access_data(held_data);
+            core.raise_request(edge_ns);
           end
         end else begin
           forward(in_first, in_data);

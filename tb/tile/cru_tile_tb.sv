@@ -128,6 +128,13 @@ module cru_tile_tb;
   int unsigned cong_dead_percent = 10;
   logic [PORTS*CONG_BITS-1:0] cong_drive = '1;
 
+  // ERROR INJECTION
+  // A test names the core cycle and the STATUS flag, and the port's link
+  // raises it in that cycle in place of its own traffic.
+  localparam int ERROR_VC = 7;                  // limit 0 in the error tests
+  int inject_flag [TILE_PORTS];                 // FLAG_* bit, or -1
+  longint unsigned inject_cycle [TILE_PORTS];
+
   // DIRECTED INPUTS
   bit [TILE_PORTS-1:0] plan_link = '0;          // link inputs come from the plan
   bit [TILE_PORTS-1:0] plan_tx = '0;
@@ -172,6 +179,7 @@ module cru_tile_tb;
   longint unsigned accepted [TILE_PORTS][$];
   tile_out_t history [HISTORY];
   bit [TILE_PORTS-1:0][7:0] cong_seen = '0;
+  longint unsigned cong_cycles [TILE_PORTS][8];  // measured cycles at each value
 
   int core_released_cycles = 0;
 
@@ -182,6 +190,9 @@ module cru_tile_tb;
       for (int v = 0; v < VCS; v++) held_downstream[p][v] = 0;
     end
     for (int k = 0; k < HISTORY; k++) history[k] = '0;
+    for (int p = 0; p < TILE_PORTS; p++) inject_flag[p] = -1;
+    for (int p = 0; p < TILE_PORTS; p++)
+      for (int value = 0; value < 8; value++) cong_cycles[p][value] = 0;
   end
 
   function automatic int occupancy_of(tile_state_t s, int p);
@@ -218,11 +229,13 @@ module cru_tile_tb;
   function automatic void add_link(ref tile_in_t in, input tile_state_t s);
     for (int p = 0; p < TILE_PORTS; p++) begin
       int occupancy;
+      bit injecting;
       if (!link_on[p]) continue;
       occupancy = occupancy_of(s, p);
+      injecting = inject_flag[p] >= 0 && inject_cycle[p] == core_cycle;
 
       // receiver
-      if (!ack_hold[p] && $urandom_range(99) < ack_percent) begin
+      if (!injecting && !ack_hold[p] && $urandom_range(99) < ack_percent) begin
         int roll = $urandom_range(99);
         if (roll < bad_ack_percent) begin
           in.ack_valid[p] = 1'b1;
@@ -244,7 +257,7 @@ module cru_tile_tb;
       end
 
       // credit return from the downstream buffer
-      if (!return_hold[p] && $urandom_range(99) < return_percent) begin
+      if (!injecting && !return_hold[p] && $urandom_range(99) < return_percent) begin
         int choices[$];
         for (int v = 0; v < VCS; v++) if (held_downstream[p][v] > 0) choices.push_back(v);
         if (choices.size() > 0) begin
@@ -264,7 +277,7 @@ module cru_tile_tb;
       if (replaying[p] && SEQ_BITS'(replay_position[p] - s.oldest[p]) > SEQ_BITS'(link_next[p] - s.oldest[p]))
         replay_position[p] = s.oldest[p];
       if (replaying[p] && replay_position[p] == link_next[p]) replaying[p] = 1'b0;
-      if (!launch_hold[p] && $urandom_range(99) < launch_percent) begin
+      if (!injecting && !launch_hold[p] && $urandom_range(99) < launch_percent) begin
         int choices[$];
         for (int v = 0; v < VCS; v++)
           if (seen.link_vc_avail[p*VCS + v]) choices.push_back(v);
@@ -281,7 +294,41 @@ module cru_tile_tb;
     end
   endfunction
 
+  // An underflow is a return on a VC with no flit out, an overrun a launch on
+  // ERROR_VC, whose limit of 0 keeps link_vc_avail low, and an ACK one past
+  // next_seq is outside the window.
+  function automatic void add_error(ref tile_in_t in, input tile_state_t s);
+    for (int p = 0; p < TILE_PORTS; p++) begin
+      int vc;
+      if (inject_flag[p] < 0 || inject_cycle[p] != core_cycle) continue;
+      case (inject_flag[p])
+        FLAG_UNDERFLOW: begin
+          vc = -1;
+          for (int v = VCS - 1; v >= 0; v--) if (vc < 0 && s.count[p][v] == 0 && held_downstream[p][v] == 0) vc = v;
+          if (vc < 0) fail("bench", $sformatf("port %0d has no VC without flits for an underflow", p));
+          in.cred_valid[p] = 1'b1;
+          in.cred_vc[p*VC_BITS +: VC_BITS] = VC_BITS'(vc);
+        end
+        FLAG_OVERRUN: begin
+          if (s.limit[p][ERROR_VC] != 0) fail("bench", $sformatf("port %0d has credit on VC %0d for an overrun", p, ERROR_VC));
+          in.tx_valid[p] = 1'b1;
+          in.tx_vc[p*VC_BITS +: VC_BITS] = VC_BITS'(ERROR_VC);
+          in.tx_replay[p] = 1'b1;
+          if (link_on[p]) held_downstream[p][ERROR_VC]++;
+        end
+        default: begin
+          in.ack_valid[p] = 1'b1;
+          in.ack_nak[p] = 1'b0;
+          in.ack_seq[p*SEQ_BITS +: SEQ_BITS] = SEQ_BITS'(s.next_seq[p] + 1'b1);
+        end
+      endcase
+      inject_flag[p] = -1;
+    end
+  endfunction
+
   // CORE LOOP
+  realtime core_fall_time = 0.0;
+
   initial begin : core_loop
     tile_in_t in;
     tile_out_t observed;
@@ -318,6 +365,7 @@ module cru_tile_tb;
       add_congestion(in);
       add_requests(in);
       add_link(in, model.state());
+      add_error(in, model.state());
       if (plan_pending && (!plan_after_reset || (in.rst_n && core_released_cycles == 1))) begin
         apply_plan(in);
         plan_cycle = core_cycle;
@@ -325,7 +373,8 @@ module cru_tile_tb;
       end
       account(in, observed);
       drive(in);
-      model.step(in);
+      core_fall_time = $realtime;
+      model.step(in, core_fall_time + core_half_ns);
       if (!in.rst_n) begin
         core_checking = 1'b1;
         for (int p = 0; p < TILE_PORTS; p++) accepted[p].delete();
@@ -389,6 +438,7 @@ module cru_tile_tb;
       if (accepted[p].size() > 0 && core_cycle + 1 - accepted[p][0] > 4)
         fail("core", $sformatf("request accepted at edge %0d on port %0d has no decision", accepted[p][0], p));
       cong_seen[p][observed.cong_out[p*CONG_BITS +: CONG_BITS]] = 1'b1;
+      if (measuring) cong_cycles[p][observed.cong_out[p*CONG_BITS +: CONG_BITS]]++;
     end
   endfunction
 
@@ -434,6 +484,13 @@ module cru_tile_tb;
   int ring_released_cycles = 0;
   bit ring_tag = 1'b0;
 
+  // Times are copied into variables before any arithmetic, since the
+  // simulator took $realtime as a whole number inside a real expression.
+  realtime ring_rise_time = 0.0;
+  realtime ring_fall_time = 0.0;
+
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+
   initial begin : ring_loop
     forever begin
       bit pop;
@@ -458,7 +515,8 @@ module cru_tile_tb;
         ring_in_first = $urandom_range(1);
         ring_in_data = RING_BITS'($urandom);
       end
-      if (node != null) node.step(ring_rst_n, ring_in_valid, ring_in_first, ring_in_data);
+      ring_fall_time = $realtime;
+      if (node != null) node.step(ring_rst_n, ring_in_valid, ring_in_first, ring_in_data, 2.0 * ring_fall_time - ring_rise_time);
       if (!ring_rst_n) ring_checking = 1'b1;
       ring_released_cycles = ring_rst_n ? ring_released_cycles + 1 : 0;
     end
@@ -878,6 +936,8 @@ module cru_tile_tb;
     else fail("assertion", "ring_out_valid high in reset");
 
   // TESTS
+  string error_tests [$];
+
   initial begin : main
     // Without +seed each test takes its own, so the runs cover several tile numbers.
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -886,13 +946,28 @@ module cru_tile_tb;
     end
     tile_id = 3'(seed % 8);
     $timeformat(-9, 3, " ns", 0);
-    model = new(tile_id);
+    model = new(tile_id, 1'b1);
     node = new(tile_id, model);
     void'($urandom(seed));
     $display("RUN %s seed %0d tile %0d core period %0.3f ns ring period %0.3f ns", test_name, seed, tile_id,
              2.0 * core_half_ns, RING_PERIOD_NS);
-    if (!(test_name inside {"workload", "loops", "acknak", "core_reset", "ring_reset", "route", "registers",
-                            "congestion", "access_reset"})) begin
+    // The error tests may run one after another in one run, named in a list.
+    if (test_name.substr(0, 5) == "error_") begin
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          error_tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      foreach (error_tests[k]) begin
+        if (!(error_tests[k] inside {"error_flags", "error_clear", "error_reenable", "error_race"})) begin
+          fail("bench", {"unknown test ", error_tests[k]});
+          finish_run();
+        end
+      end
+    end else if (!(test_name inside {"workload", "loops", "acknak", "core_reset", "ring_reset", "route", "registers",
+                                     "congestion", "access_reset"})) begin
       fail("bench", {"unknown test ", test_name});
       finish_run();
     end
@@ -977,6 +1052,22 @@ module cru_tile_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (error_tests.size() > 0) begin
+      foreach (error_tests[k]) begin
+        $display("RUN %s", error_tests[k]);
+        case (error_tests[k])
+          "error_flags": test_error_flags();
+          "error_clear": test_error_clear();
+          "error_reenable": test_error_reenable();
+          default: test_error_race();
+        endcase
+      end
+      test_done = 1'b1;
+    end
+  end
+
   // DIRECTED HELPERS
   task automatic launch_new(int p, int count, int vc);
     for (int i = 0; i < count; i++) begin
@@ -1047,7 +1138,6 @@ module cru_tile_tb;
     ack_percent = 100;
     ack_lag = 10;
     nak_percent = 3;
-    bad_ack_percent = 1;
     core_cycles(24);
     return_percent = 100;
     core_cycles(40);
@@ -1075,6 +1165,21 @@ module cru_tile_tb;
       if (max_latency != 3 || min_latency != 3)
         fail("workload", $sformatf("decision latency %0d to %0d cycles, expected 3", min_latency, max_latency));
       if (naks_sent == 0 || replays_started == 0) fail("workload", "no NAK or replay in the workload");
+    end
+
+    // congestion of every port over the window
+    // Every port is enabled and raises no flag, so it never reads 7, and a
+    // value that never moves would leave the quantizer idle.
+    for (int p = 0; p < port_count; p++) begin
+      string counts = "";
+      for (int value = 0; value < 8; value++) begin
+        counts = {counts, $sformatf(" %0d", cong_cycles[p][value])};
+        if (cong_cycles[p][value] == measured_cycles)
+          fail("workload", $sformatf("port %0d at congestion %0d for all %0d measured cycles", p, value, measured_cycles));
+      end
+      $display("workload: port %0d cycles at congestion 0 to 7:%s", p, counts);
+      if (cong_cycles[p][CONG_UNAVAILABLE] != 0)
+        fail("workload", $sformatf("port %0d unavailable for %0d measured cycles", p, cong_cycles[p][CONG_UNAVAILABLE]));
     end
     link_on = '0;
     request_on = '0;
@@ -1792,6 +1897,352 @@ module cru_tile_tb;
     for (int p = 0; p < 2; p++)
       for (int value_index = 0; value_index < 8; value_index++)
         if (!cong_seen[p][value_index]) fail("congestion", $sformatf("port %0d never showed congestion %0d", p, value_index));
+  endtask
+
+  // ERROR PORTS
+  // A port with a STATUS flag set reports congestion 7. A flag set at edge F
+  // gives 7 on cong_out from edge F+2, and a clear that lands at edge C with
+  // every flag 0 afterwards gives the computed value again from edge C+2.
+  // Inputs applied in core cycle c are taken at edge c, and what edge c
+  // registers is in history[c+1]. So a flag raised in cycle F shows 7 from
+  // history[F+3], and a clear landing at edge C shows a value from
+  // history[C+3].
+  localparam int CAL_PORT = 7;                  // idle, for the landing edge of aligned accesses
+
+  realtime core_rise_time = 0.0;
+  real ring_phase_target = -1.0;
+  int ring_landing = -1;                        // core edges from the aligned ring edge to the landing
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  function automatic string flag_name(int flag);
+    if (flag == FLAG_UNDERFLOW) return "cred_underflow";
+    if (flag == FLAG_OVERRUN) return "overrun";
+    return "ack_window";
+  endfunction
+
+  function automatic bit [CONG_BITS-1:0] cong_at(longint unsigned cycle, int p);
+    tile_out_t o = output_at(cycle);
+    return o.cong_out[p*CONG_BITS +: CONG_BITS];
+  endfunction
+
+  // cong_out of port p in history[first] to history[last] is 7, or a computed value.
+  task automatic expect_unavailable(int p, longint unsigned first, longint unsigned last, bit unavailable, string label);
+    if (last - first >= HISTORY - 8) fail("bench", {label, ": window longer than the history"});
+    while (core_cycle < last) @(posedge core_clk);
+    for (longint unsigned c = first; c <= last; c++) begin
+      if ((cong_at(c, p) == CONG_UNAVAILABLE) != unavailable) begin
+        string expected = unavailable ? "7" : "a computed value";
+        fail("error", $sformatf("%s: port %0d cong_out %0d in cycle %0d, expected %s", label, p, cong_at(c, p), c, expected));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void schedule_error(int p, int flag, longint unsigned cycle);
+    if (cycle <= core_cycle) fail("bench", $sformatf("error on port %0d scheduled for cycle %0d, already past", p, cycle));
+    inject_flag[p] = flag;
+    inject_cycle[p] = cycle;
+  endfunction
+
+  task automatic inject_error(int p, int flag, output longint unsigned cycle);
+    int waited = 0;
+    if (flag == FLAG_UNDERFLOW) begin
+      while ((held_downstream[p][ERROR_VC] != 0 || model.state().count[p][ERROR_VC] != 0) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    cycle = core_cycle + 2;
+    schedule_error(p, flag, cycle);
+    while (core_cycle <= cycle) @(posedge core_clk);
+    if (inject_flag[p] >= 0) fail("bench", $sformatf("%s on port %0d not raised", flag_name(flag), p));
+  endtask
+
+  function automatic bit [31:0] status_of(bit [2:0] flags);
+    return {25'h0, CONG_UNAVAILABLE, 1'b0, flags};
+  endfunction
+
+  // Waits for a ring_clk edge at the same phase of core_clk as at every
+  // earlier call, so that an access sent from there takes the same core edges
+  // through the request synchronizer. The phase steps by a few picoseconds a
+  // ring cycle and comes back within a few hundred ring cycles.
+  task automatic ring_align(output longint unsigned cycle);
+    real period = 2.0 * core_half_ns;
+    int waited = 0;
+    repeat (4) @(posedge ring_clk);
+    forever begin
+      real phase;
+      @(posedge ring_clk);
+      phase = ($realtime - core_rise_time) / period;
+      if (ring_phase_target < 0.0 && phase > 0.2 && phase < 0.3) ring_phase_target = phase;
+      if (ring_phase_target >= 0.0 && phase > ring_phase_target - 0.0001 && phase < ring_phase_target + 0.0001) break;
+      waited++;
+      if (waited > 4000) begin
+        fail("bench", "ring_clk never came back to its aligned phase");
+        break;
+      end
+    end
+    cycle = core_cycle;
+  endtask
+
+  // Sends a write from an aligned ring edge and returns its landing edge.
+  task automatic aligned_write(bit [7:0] addr, bit [31:0] data, output longint unsigned landing);
+    longint unsigned start;
+    if (ring_landing < 0) fail("bench", "aligned write before the landing edge was measured");
+    ring_align(start);
+    landing = start + longint'(ring_landing);
+    @(negedge ring_clk);
+    write_reg(addr, data);
+  endtask
+
+  // A limit write to the idle CAL_PORT shows its landing edge C on
+  // link_vc_avail, which rises at edge C+1.
+  task automatic calibrate_landing();
+    longint unsigned start;
+    int found = -1;
+    set_limits(CAL_PORT, '0);
+    set_port(CAL_PORT, 1'b1, 8'd64);
+    core_cycles(4);
+    ring_align(start);
+    @(negedge ring_clk);
+    write_reg(ADDR_LIMIT + 8'(2 * CAL_PORT), 32'h0404_0404);
+    for (int v = 0; v < 4; v++) bench_limit[CAL_PORT][v] = 7'd4;
+    core_cycles(2);
+    for (longint unsigned c = start + 1; c <= core_cycle && found < 0; c++)
+      if (output_at(c).link_vc_avail[CAL_PORT*VCS] === 1'b1) found = int'(c - start) - 2;
+    if (found < 4) fail("bench", $sformatf("limit write to port %0d never showed on link_vc_avail", CAL_PORT));
+    else if (ring_landing >= 0 && found != ring_landing)
+      fail("bench", $sformatf("aligned write landed %0d edges after the ring edge, before %0d", found, ring_landing));
+    ring_landing = found;
+  endtask
+
+  task automatic error_setup(bit traffic);
+    reset_both();
+    link_on = '0;
+    request_on = '0;
+    cong_random = 1'b0;
+    launch_hold = '0;
+    return_hold = '0;
+    ack_hold = '0;
+    launch_percent = 100;
+    return_percent = 100;
+    ack_percent = 60;
+    ack_lag = 8;
+    nak_percent = 2;
+    bad_ack_percent = 0;
+    for (int p = 0; p < port_count; p++) begin
+      forget_link(p, 1'b0);
+      inject_flag[p] = -1;
+    end
+    write_reg(ADDR_QUANT_WEIGHT, 32'd1);
+    set_thresholds(4, 12, 24, 40, 60, 90);
+    calibrate_landing();
+    for (int p = 0; p < CAL_PORT; p++) begin
+      bit [VCS-1:0][COUNT_BITS-1:0] limits;
+      for (int v = 0; v < VCS; v++) limits[v] = COUNT_BITS'($urandom_range(48, 16));
+      limits[ERROR_VC] = '0;
+      set_limits(p, limits);
+      set_port(p, 1'b1, 8'd64);
+    end
+    core_cycles(4);
+    if (traffic) begin
+      link_on = 8'h7f;
+      request_on = '1;
+      cong_random = 1'b1;
+      core_cycles(60);
+    end
+  endtask
+
+  // Each flag alone in traffic, and its clear.
+  task automatic test_error_flags();
+    error_setup(1'b1);
+    for (int flag = 0; flag < 3; flag++) begin
+      int p = 1 + 2 * flag;
+      string name = flag_name(flag);
+      longint unsigned raised;
+      longint unsigned cleared;
+      inject_error(p, flag, raised);
+      expect_unavailable(p, raised - 30, raised + 2, 1'b0, {name, " before the flag"});
+      expect_unavailable(p, raised + 3, raised + 80, 1'b1, {name, " set"});
+      expect_reg(ADDR_STATUS + 8'(p), status_of(3'(1 << flag)), 32'h77, {name, " alone in STATUS"});
+      aligned_write(ADDR_STATUS + 8'(p), 32'(1 << flag), cleared);
+      expect_unavailable(p, cleared - 20, cleared + 2, 1'b1, {name, " before its clear"});
+      expect_unavailable(p, cleared + 3, cleared + 80, 1'b0, {name, " cleared"});
+      expect_reg(ADDR_STATUS + 8'(p), 32'h0, 32'h7, {name, " cleared in STATUS"});
+    end
+
+    // random out-of-window ACKs in traffic, then the clear of every port
+    begin
+      int flagged = 0;
+      bad_ack_percent = 1;
+      core_cycles(600);
+      bad_ack_percent = 0;
+      core_cycles(10);
+      for (int p = 0; p < CAL_PORT; p++) begin
+        bit [31:0] data;
+        read_reg(ADDR_STATUS + 8'(p), data);
+        if (data[2]) flagged++;
+        write_reg(ADDR_STATUS + 8'(p), 32'h7);
+      end
+      if (flagged == 0) fail("error", "no port flagged a random out-of-window ACK");
+      core_cycles(40);
+    end
+    link_on = '0;
+    request_on = '0;
+    core_cycles(20);
+  endtask
+
+  // Two flags, and a clear of one of them.
+  task automatic test_error_clear();
+    error_setup(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      int p = 2 * round;
+      int first = round;
+      int second = (round + 2) % 3;
+      bit [2:0] both = 3'((1 << first) | (1 << second));
+      longint unsigned raised;
+      longint unsigned second_raised;
+      longint unsigned cleared;
+      inject_error(p, first, raised);
+      core_cycles(6);
+      inject_error(p, second, second_raised);
+      expect_unavailable(p, raised + 3, second_raised + 40, 1'b1, "two flags set");
+      expect_reg(ADDR_STATUS + 8'(p), status_of(both), 32'h77, "two flags in STATUS");
+      aligned_write(ADDR_STATUS + 8'(p), 32'(1 << first), cleared);
+      expect_unavailable(p, cleared - 20, cleared + 120, 1'b1, {flag_name(first), " cleared, ", flag_name(second), " still set"});
+      expect_reg(ADDR_STATUS + 8'(p), status_of(3'(1 << second)), 32'h77, "one flag left in STATUS");
+      write_reg(ADDR_STATUS + 8'(p), 32'(1 << first));
+      expect_unavailable(p, core_cycle - 60, core_cycle, 1'b1, {flag_name(first), " cleared again"});
+      aligned_write(ADDR_STATUS + 8'(p), 32'(1 << second), cleared);
+      expect_unavailable(p, cleared - 20, cleared + 2, 1'b1, {flag_name(second), " before its clear"});
+      expect_unavailable(p, cleared + 3, cleared + 80, 1'b0, {"both flags cleared, last ", flag_name(second)});
+    end
+    link_on = '0;
+    request_on = '0;
+    core_cycles(20);
+  endtask
+
+  // Disable, new limits and enable with a flag still set, then the enable
+  // sequence that clears STATUS before the enable.
+  task automatic test_error_reenable();
+    int p = 3;
+    longint unsigned raised;
+    longint unsigned enabled;
+    longint unsigned cleared;
+    bit [VCS-1:0][COUNT_BITS-1:0] limits = same_limits(20);
+    limits[ERROR_VC] = '0;
+    error_setup(1'b1);
+
+    // without a STATUS write
+    inject_error(p, FLAG_ACK_WINDOW, raised);
+    expect_unavailable(p, raised + 3, raised + 40, 1'b1, "ack_window set");
+    set_port(p, 1'b0, 8'd64);
+    forget_link(p, 1'b0);
+    core_cycles(10);
+    set_limits(p, limits);
+    aligned_write(ADDR_PORT_CTRL + 8'(p), {16'h0, 8'd48, 7'h0, 1'b1}, enabled);
+    bench_depth[p] = 8'd48;
+    expect_unavailable(p, enabled - 20, enabled + 160, 1'b1, "enabled again with ack_window set");
+    expect_reg(ADDR_STATUS + 8'(p), status_of(3'b100), 32'h77, "ack_window kept across the enable");
+    aligned_write(ADDR_STATUS + 8'(p), 32'h7, cleared);
+    expect_unavailable(p, cleared - 20, cleared + 2, 1'b1, "enabled port before the clear");
+    expect_unavailable(p, cleared + 3, cleared + 80, 1'b0, "enabled port after the clear");
+
+    // STATUS cleared before the enable
+    inject_error(p, FLAG_UNDERFLOW, raised);
+    expect_unavailable(p, raised + 3, raised + 40, 1'b1, "cred_underflow set");
+    set_port(p, 1'b0, 8'd48);
+    forget_link(p, 1'b0);
+    core_cycles(10);
+    limits = same_limits(12);
+    limits[ERROR_VC] = '0;
+    set_limits(p, limits);
+    write_reg(ADDR_STATUS + 8'(p), 32'h7);
+    expect_reg(ADDR_STATUS + 8'(p), status_of(3'b000), 32'h77, "STATUS cleared while disabled");
+    aligned_write(ADDR_PORT_CTRL + 8'(p), {16'h0, 8'd64, 7'h0, 1'b1}, enabled);
+    bench_depth[p] = 8'd64;
+    expect_unavailable(p, enabled - 20, enabled + 2, 1'b1, "disabled port before its enable");
+    expect_unavailable(p, enabled + 3, enabled + 120, 1'b0, "port enabled after the clear");
+    link_on = '0;
+    request_on = '0;
+    core_cycles(20);
+  endtask
+
+  // CLEAR RACING A NEW ERROR
+  // Each repetition starts from a core reset with ack_window set on an idle
+  // port, and sends the clearing write from the aligned ring edge, so that it
+  // lands at the same edge C every time. A new error is raised at edge C+d,
+  // for d from -4 to 4. Before C the clear removes it too. At C the flag
+  // stays set, so the port never leaves 7. After C the port shows a computed
+  // value from C+2 to C+d+1 and 7 again from C+d+2.
+  task automatic test_error_race();
+    int p = 2;
+    error_setup(1'b0);
+    for (int flag = 0; flag < 3; flag++) begin
+      int stayed = 0;
+      int stayed_offset = 0;
+      for (int offset = -4; offset <= 4; offset++) begin
+        string label = $sformatf("%s at C%s%0d", flag_name(flag), offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+        longint unsigned start;
+        longint unsigned raised;
+        longint unsigned landing;
+        longint unsigned error_edge;
+        longint unsigned last;
+        bit never_left = 1'b1;
+
+        // same start
+        core_reset_hold = 1'b1;
+        core_cycles(4);
+        core_reset_hold = 1'b0;
+        for (int q = 0; q < port_count; q++) forget_link(q, 1'b0);
+        core_cycles(2);
+        set_port(p, 1'b1, 8'd64);
+        core_cycles(4);
+        inject_error(p, FLAG_ACK_WINDOW, raised);
+        expect_unavailable(p, raised + 3, raised + 6, 1'b1, "ack_window before the race");
+
+        // race
+        ring_align(start);
+        landing = start + longint'(ring_landing);
+        error_edge = landing + longint'(offset);
+        schedule_error(p, flag, error_edge);
+        @(negedge ring_clk);
+        write_reg(ADDR_STATUS + 8'(p), 32'h7);
+        last = (error_edge > landing ? error_edge : landing) + 16;
+        while (core_cycle < last) @(posedge core_clk);
+        for (longint unsigned c = start + 1; c <= last; c++) begin
+          bit expected;
+          bit seen = cong_at(c, p) == CONG_UNAVAILABLE;
+          if (c <= landing + 2) expected = 1'b1;
+          else if (offset < 0) expected = 1'b0;
+          else if (offset == 0) expected = 1'b1;
+          else expected = c >= error_edge + 3;
+          if (!seen) never_left = 1'b0;
+          if (seen != expected) begin
+            string value = expected ? "7" : "a computed value";
+            fail("race", $sformatf("%s: port %0d cong_out %0d in cycle %0d, clear at %0d, expected %s", label, p,
+                                   cong_at(c, p), c, landing, value));
+            break;
+          end
+        end
+        if (never_left) begin
+          stayed++;
+          stayed_offset = offset;
+        end
+        expect_reg(ADDR_STATUS + 8'(p), offset < 0 ? 32'h0 : 32'(1 << flag), 32'h7, {label, ": STATUS"});
+      end
+      if (stayed != 1 || stayed_offset != 0)
+        fail("race", $sformatf("%s: %0d offsets kept the port at 7, expected only C", flag_name(flag), stayed));
+    end
+
+    // the landing edge has not moved
+    core_reset_hold = 1'b1;
+    core_cycles(4);
+    core_reset_hold = 1'b0;
+    core_cycles(2);
+    calibrate_landing();
+    $display("NOTE aligned writes landed %0d core edges after the ring edge", ring_landing);
   endtask
 
 endmodule

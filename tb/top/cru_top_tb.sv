@@ -12,6 +12,7 @@ module cru_top_tb;
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam int DECISION_LATENCY = 4;      // accept edge to allocator edge
   localparam int FENCE_TO_ALLOCATOR = 6;    // fence edge to the first allocator edge that sees the group at 7
+  localparam int RING_TO_TILE0 = 3;         // ring edges from the host port's take to tile 0's request
 
   // DESIGN PORTS
   logic                                  core_clk = 0;
@@ -166,13 +167,16 @@ module cru_top_tb;
   bit returns_held = 0;             // live ports return no credit
   bit every_limit = 0;              // full programming sets every VC of every port to 63
   bit requests_on = 0;
-  int request_mode = 0;             // 0 random over all ports, 1 dead ports cheapest
+  int request_mode = 0;             // 0 random over all ports, 1 dead ports cheapest, 2 watchers offer watch_port alone
+  bit clear_status_first = 0;       // programming clears STATUS before the enable
   bit port_live [PORTS];
   link_in_t link_in [PORTS];
   bit req_in [PORTS];
   bit ready_seen [PORTS];
   logic [VCS-1:0] avail_seen [PORTS];
   bit allow_seen [PORTS];
+  bit [VCS-1:0] avail_last [PORTS];
+  bit allow_last [PORTS];
   bit replay_seen [PORTS];
   int replay_seq_seen [PORTS];
 
@@ -188,6 +192,27 @@ module cru_top_tb;
   bit receiver_waiting [PORTS];
   int ack_period [PORTS];
   int ack_countdown [PORTS];
+
+  // ERROR PORTS
+  // The link raises a flag in place of its own traffic of that cycle: a
+  // credit return on a VC with nothing out sets cred_underflow, a launch on
+  // VC 7, whose limit stays 0 and keeps link_vc_avail low, sets overrun, and
+  // an ACK one past next_seq is outside the window and sets ack_window. The
+  // watchers (every fourth port of tiles 0 to 3) offer watch_port as their
+  // only candidate, so their decisions name it whenever its value at the
+  // allocator is not 7. A flag raised at edge F makes the first allocator
+  // edge that no longer sees it F+8, and a clear landing at edge C the first
+  // that sees it again C+8.
+  localparam int ERROR_VC = 7;
+  int inject_edge [PORTS];          // edge that takes the error
+  int inject_flag [PORTS];          // FLAG_* of the error
+  bit inject_every [PORTS];         // an out-of-window ACK in every cycle
+  int injected_edge [PORTS];
+  int injected_first [PORTS];
+  int watch_port = -1;
+  int watch_from = NEVER;           // allocator edge from which the port must be gone
+  int watch_last_before = -1;       // last allocator edge before watch_from that named it
+  int watch_first_from = NEVER;     // first allocator edge from watch_from that named it
 
   bit core_rst_req = 1;
   bit scan_mode_req = 0;
@@ -250,6 +275,9 @@ module cru_top_tb;
   function automatic void drive_link(int p);
     link_in_t next;
     int start;
+    bit error_now = inject_edge[p] == core_edge + 1;
+    bit underflow_now = error_now && inject_flag[p] == FLAG_UNDERFLOW;
+    bit overrun_now = error_now && inject_flag[p] == FLAG_OVERRUN;
     next.cred_valid = 0;
     next.cred_vc = 0;
     next.tx_valid = 0;
@@ -283,7 +311,13 @@ module cru_top_tb;
     end
 
     // credit return
-    if (!port_live[p] || (link_ramp[p] == 0 && !returns_held)) begin
+    if (underflow_now) begin
+      tile_state_t state = tile_models[p / 8].states[0];
+      if (link_owed[p][ERROR_VC] != 0 || state.count[p % 8][ERROR_VC] != 0)
+        fail($sformatf("port %0d has flits out on VC %0d for an underflow", p, ERROR_VC));
+      next.cred_valid = 1;
+      next.cred_vc = ERROR_VC;
+    end else if (!port_live[p] || (link_ramp[p] == 0 && !returns_held)) begin
       start = rnd() & (VCS - 1);
       for (int k = 0; k < n_vcs; k++) begin
         int v = (start + k) & (VCS - 1);
@@ -302,8 +336,18 @@ module cru_top_tb;
     if (replay_seen[p] && port_live[p]) link_cursor[p] = replay_seq_seen[p];
 
     // launch
+    // The overrun's flit is a replay outside the receiver's view, and its
+    // credit comes back as any other.
     link_last_valid[p] = 0;
-    if (traffic_on && port_live[p] && core_edge >= live_edge[p]) begin
+    if (overrun_now) begin
+      tile_state_t state = tile_models[p / 8].states[0];
+      if (state.limit[p % 8][ERROR_VC] != 0)
+        fail($sformatf("port %0d has credit on VC %0d for an overrun", p, ERROR_VC));
+      next.tx_valid = 1;
+      next.tx_vc = ERROR_VC;
+      next.tx_replay = 1;
+      link_owed[p][ERROR_VC]++;
+    end else if (traffic_on && port_live[p] && core_edge >= live_edge[p]) begin
       if (link_cursor[p] != link_next_seq[p]) begin
         int v = link_vc_of_seq[p][link_cursor[p]];
         if (avail_seen[p][v]) begin
@@ -334,7 +378,30 @@ module cru_top_tb;
         link_last_replay[p] = next.tx_replay;
       end
     end
+    // A NAK of the receiver is kept, and the ACK moves to the next cycle.
+    if (inject_every[p] || (error_now && inject_flag[p] == FLAG_ACK_WINDOW)) begin
+      if (next.ack_valid && next.ack_nak && !inject_every[p]) begin
+        inject_edge[p]++;
+      end else begin
+        tile_state_t state = tile_models[p / 8].states[0];
+        next.ack_valid = 1;
+        next.ack_nak = 0;
+        next.ack_seq = (int'(state.next_seq[p % 8]) + 1) & 255;
+        error_taken(p);
+      end
+    end else if (underflow_now || overrun_now) begin
+      error_taken(p);
+    end
     link_in[p] = next;
+  endfunction
+
+  function automatic void error_taken(int p);
+    injected_edge[p] = core_edge + 1;
+    if (injected_first[p] == NEVER) injected_first[p] = core_edge + 1;
+    if (p == watch_port && watch_from == NEVER) begin
+      watch_from = core_edge + 9;
+      watch_first_from = NEVER;
+    end
   endfunction
 
   function automatic void drive_request(int p);
@@ -354,6 +421,11 @@ module cru_top_tb;
         ports[c*PORT_BITS + PORT_BITS - 1] = c == 1;
         hops[c*HOP_BITS +: HOP_BITS] = c == 0 ? 3 : 0;
       end
+    end
+    if (request_mode == 2 && p < GROUP_FIRST && p % 4 == 0) begin
+      offered = 1;
+      ports[PORT_BITS-1:0] = watch_port;
+      hops[HOP_BITS-1:0] = 0;
     end
     req_cand_valid[p*C +: C] = offered;
     req_cand_port[p*C*PORT_BITS +: C*PORT_BITS] = ports;
@@ -513,6 +585,10 @@ module cru_top_tb;
   endfunction
 
   // CORE EDGE
+  // Times are copied into variables before any arithmetic, since the
+  // simulator took $realtime as a whole number inside a real expression.
+  realtime core_fall_time = 0.0;
+
   function automatic void core_step();
     int e = core_edge;
     bit in_reset = !core_rst_n;
@@ -556,10 +632,11 @@ module cru_top_tb;
       default: ;
     endcase
 
-    // tile models
+    // tile models, for the edge half a cycle ago
+    core_fall_time = $realtime;
     for (int t = 0; t < n_tiles; t++) begin
       bit tile_reset = in_reset || (t >= 4 && group_held());
-      tile_models[t].step(tile_inputs(t, tile_reset));
+      tile_models[t].step(tile_inputs(t, tile_reset), core_fall_time - CORE_PERIOD / 2.0);
     end
 
     // clamps seen after the fence
@@ -596,7 +673,7 @@ module cru_top_tb;
       int congestion [8];
       int slot = e & (HISTORY - 1);
       tile_congestion(t, congestion);
-      if (!bias_settled(t)) bias_last_busy[t] = e;
+      if (!bias_settled(t) || tile_models[t].states[0].hop_bias != bias_now[t]) bias_last_busy[t] = e;
       for (int k = 0; k < 8; k++) begin
         int q = 8 * t + k;
         collect_unsure[slot][q] = 0;
@@ -636,10 +713,15 @@ module cru_top_tb;
     end
 
     // observations for the link
+    // The link launches on link_vc_avail and link_tx_allow registered one edge before the last, as the
+    // interface's link does. A launch on a VC whose link_vc_avail was low two cycles before the edge that
+    // counts it sets STATUS.overrun, which takes the port out of routing.
     for (int p = 0; p < n_ports; p++) begin
       ready_seen[p] = req_ready[p];
-      avail_seen[p] = link_vc_avail[p*VCS +: VCS];
-      allow_seen[p] = link_tx_allow[p];
+      avail_seen[p] = avail_last[p];
+      allow_seen[p] = allow_last[p];
+      avail_last[p] = link_vc_avail[p*VCS +: VCS];
+      allow_last[p] = link_tx_allow[p];
       replay_seen[p] = link_replay_valid[p];
       replay_seq_seen[p] = link_replay_seq[p*SEQ_BITS +: SEQ_BITS];
     end
@@ -689,6 +771,10 @@ module cru_top_tb;
         int port = dec_port[p*PORT_BITS +: PORT_BITS];
         held_port[p] = seen_port;
         held_cand[p] = seen_cand;
+        if (cand != 7 && port == watch_port) begin
+          if (allocator_edge < watch_from) watch_last_before = allocator_edge;
+          else if (watch_first_from == NEVER) watch_first_from = allocator_edge;
+        end
         if (cand != 7 && port >= GROUP_FIRST && allocator_edge >= group_dead_from)
           fail($sformatf("port %0d decision names group port %0d after the group went off", p, port));
         if (cand != 7 && port >= GROUP_FIRST && clamp_edge != NEVER && allocator_edge > clamp_edge
@@ -795,6 +881,9 @@ module cru_top_tb;
   bit host_outstanding = 0;
   int host_taken = 0;
   int host_taken_edge = 0;
+  realtime host_taken_time = 0.0;
+  realtime ring_rise_time = 0.0;
+  realtime ring_period = 0.0;
   int host_answered = 0;
   bit [31:0] host_rsp_data;
   bit host_rsp_error;
@@ -802,12 +891,18 @@ module cru_top_tb;
   int ring_resets = 0;
 
   always @(posedge ring_clk) begin
+    realtime now;
+    now = $realtime;
     ring_edge++;
+    ring_period = now - ring_rise_time;
+    ring_rise_time = now;
     if (ring_reset_last && ring_cmd_ready === 1'b1 && ring_edge > 1)
       fail("ring_cmd_ready high in the cycle after a ring reset edge");
     if (!ring_rst_n) begin
       if (host_outstanding) host_outstanding = 0;
       if (!ring_reset_last) ring_resets++;
+      if (!ring_reset_last && host_busy && host_target < 8 && tile_models[host_target] != null)
+        tile_models[host_target].abandon_access(now);
     end else begin
       if (ring_rsp_valid === 1'b1) begin
         if (!host_outstanding) begin
@@ -827,6 +922,7 @@ module cru_top_tb;
         host_outstanding = 1;
         host_taken++;
         host_taken_edge = ring_edge;
+        host_taken_time = now;
       end
     end
     if (ring_reset_last && ring_rst_n) ring_reset_end = ring_edge;
@@ -898,9 +994,12 @@ module cru_top_tb;
     if (host_taken == taken_before) begin
       fail($sformatf("command to target %0d address %h never taken", host_target, host_address));
     end else begin
+      // A command that a forced bypass may cut short has no known request edge.
       if (reaches_tile) begin
         tile_models[host_target].open_access(host_write, host_address);
         if (host_write) tile_models[host_target].set_access_data(host_data);
+        if (!abort_expect && !(host_target >= 4 && group_bypass_expect == 2))
+          tile_models[host_target].raise_request(host_taken_time + real'(RING_TO_TILE0 + host_target) * ring_period);
       end
       while (host_answered == answered_before && waited < host_timeout && ring_resets == resets_before) begin
         @(negedge ring_clk);
@@ -1019,6 +1118,46 @@ module cru_top_tb;
   endtask
 
   task automatic start();
+    // A run may hold several tests. Each starts from a power-on reset, and
+    // the models start over once the core reset has acted, with the group's
+    // checks off until the joint reset is done.
+    if (core_started) begin
+      requests_on = 0;
+      traffic_on = 0;
+      core_cycles(12);
+      group_state = G_FREE;
+      core_rst_req = 1;
+      core_cycles(2);
+    end
+    expect_fence = 0;
+    fence_edge = NEVER;
+    clamp_edge = NEVER;
+    release_edge = NEVER;
+    group_dead_from = 0;
+    group_named_after_clamp = 0;
+    hold_power_request = 0;
+    returns_held = 0;
+    every_limit = 0;
+    request_mode = 0;
+    clear_status_first = 0;
+    scan_mode_req = 0;
+    supply_fault = 0;
+    group_bypass_expect = 1;
+    abort_expect = 0;
+    top_pwr_ctrl = 0;
+    top_settle = 1024;
+    top_drain = 64;
+    watch_port = -1;
+    watch_from = NEVER;
+    watch_last_before = -1;
+    watch_first_from = NEVER;
+    for (int p = 0; p < n_ports; p++) begin
+      inject_edge[p] = NEVER;
+      inject_flag[p] = FLAG_ACK_WINDOW;
+      inject_every[p] = 0;
+      injected_edge[p] = NEVER;
+      injected_first[p] = NEVER;
+    end
     for (int t = 0; t < n_tiles; t++) begin
       tile_models[t] = new(t);
       bias_last_busy[t] = -100;
@@ -1054,6 +1193,10 @@ module cru_top_tb;
     set_ring_reset(0);
     repeat (3) @(negedge ring_clk);
     x_check_on = 1;
+    if (group_state == G_FREE) begin
+      clear_pending(GROUP_FIRST, PORTS - 1);
+      group_state = G_OFF;
+    end
     if (pwr_sw_req !== 1'b0) fail("pwr_sw_req is not 0 after power-on reset");
   endtask
 
@@ -1133,6 +1276,7 @@ module cru_top_tb;
         for (int i = 0; i < 4; i++) limits[8*i +: 8] = every_limit ? 63 : rnd_range(24, 64);
         write_reg(t, 2 * k + 1, limits);
       end
+      if (clear_status_first) write_reg(t, 8'h20 + k, 32'h7);
       write_reg(t, 8'h10 + k, {16'd0, 8'(rnd_range(64, 200)), 8'd1});
       link_ramp[base + k] = rnd_range(10, 48);
       port_live[base + k] = 1;
@@ -1141,12 +1285,23 @@ module cru_top_tb;
   endtask
 
   // Reads STATUS and OUTSTANDING of every third port, or STATUS of every port, once the link is idle, for
-  // the tile model to judge.
+  // the tile model to judge. The link first returns every credit that it owes, so that the congestion value
+  // in STATUS comes from a deficit that has counted all the way down.
   task automatic quiet_and_compare(int first, int last, bit every_status = 0);
     bit [31:0] data;
     bit error;
+    int owed = 1;
+    int waited = 0;
     traffic_on = 0;
     core_cycles(120);
+    while (owed > 0 && waited < 1500) begin
+      owed = 0;
+      for (int p = 0; p < n_ports; p++)
+        for (int v = 0; v < n_vcs; v++) owed += link_owed[p][v];
+      if (owed > 0) core_cycles(1);
+      waited++;
+    end
+    if (owed > 0) fail($sformatf("%0d credits still owed after %0d quiet cycles", owed, 120 + waited));
     for (int p = first; p <= last; p++) begin
       if (p % 3 == first % 3 || every_status) read_reg(p / 8, 8'h20 + p % 8, data, error);
       if (p % 3 == first % 3) read_reg(p / 8, 8'h28 + 2 * (p % 8) + p % 2, data, error);
@@ -1775,21 +1930,36 @@ module cru_top_tb;
     if ($value$plusargs("period_ns=%f", requested_period) &&
         (requested_period < 0.99 * CORE_PERIOD || requested_period > 1.01 * CORE_PERIOD))
       fail($sformatf("period_ns %0.3f asked, the bench runs core_clk at %0.3f ns only", requested_period, CORE_PERIOD), 1);
-    case (test_name)
-      "workload": run_workload();
-      "power_cycle": run_power_cycle();
-      "group_off": run_group_off();
-      "power_down_busy": run_power_down_busy();
-      "power_lost": run_power_lost();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "host_errors": run_host_errors();
-      "scan_mode": run_scan_mode();
-      "access_reset": run_access_reset();
-      "bypass_stale": run_bypass_stale();
-      "reset_minimum": run_reset_minimum();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a list runs its tests one after another
+    begin
+      int first;
+      string name;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          name = test_name.substr(first, i - 1);
+          first = i + 1;
+          case (name)
+            "workload": run_workload();
+            "power_cycle": run_power_cycle();
+            "group_off": run_group_off();
+            "power_down_busy": run_power_down_busy();
+            "power_lost": run_power_lost();
+            "core_reset": run_core_reset();
+            "ring_reset": run_ring_reset();
+            "host_errors": run_host_errors();
+            "scan_mode": run_scan_mode();
+            "access_reset": run_access_reset();
+            "bypass_stale": run_bypass_stale();
+            "reset_minimum": run_reset_minimum();
+            "error_route": run_error_route();
+            "error_clamp": run_error_clamp();
+            "error_return": run_error_return();
+            default: fail($sformatf("unknown test %s", name));
+          endcase
+        end
+      end
+    end
     if (decisions_checked == 0 && requests_on) fail("no decision was checked");
     $display("NOTE %s: %0d core edges, decisions checked %0d, skipped %0d", test_name, core_edge,
              decisions_checked, decisions_skipped);
@@ -1809,5 +1979,228 @@ module cru_top_tb;
     $error("watchdog");
     $finish;
   end
+
+  // ERROR PORTS
+  realtime core_rise_time = 0.0;
+  real ring_phase_target = -1.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  task automatic watch(int port);
+    watch_port = port;
+    watch_from = NEVER;
+    watch_last_before = -1;
+    watch_first_from = NEVER;
+    request_mode = 2;
+  endtask
+
+  function automatic string flag_name(int flag);
+    if (flag == FLAG_UNDERFLOW) return "cred_underflow";
+    if (flag == FLAG_OVERRUN) return "overrun";
+    return "ack_window";
+  endfunction
+
+  // Raises a flag on port p and returns the edge F that takes it. An
+  // underflow waits until the link owes nothing on the error VC.
+  task automatic raise_error(int p, int flag, output int raised);
+    int waited = 0;
+    while (flag == FLAG_UNDERFLOW && link_owed[p][ERROR_VC] != 0 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    watch_from = NEVER;
+    injected_edge[p] = NEVER;
+    inject_flag[p] = flag;
+    inject_edge[p] = core_edge + 3;
+    waited = 0;
+    while (injected_edge[p] == NEVER && waited < 40) begin
+      core_cycles(1);
+      waited++;
+    end
+    inject_edge[p] = NEVER;
+    inject_flag[p] = FLAG_ACK_WINDOW;
+    raised = injected_edge[p];
+    if (raised == NEVER) fail($sformatf("%s never raised on port %0d", flag_name(flag), p));
+  endtask
+
+  // Each flag in turn takes port p out of the watchers' routes within the
+  // budget, shows in STATUS with congestion 7, and its clear brings the
+  // routes back.
+  task automatic flag_rounds(int p, string what);
+    for (int flag = 0; flag < 3; flag++) begin
+      int raised;
+      int cleared;
+      string name = {flag_name(flag), " ", what};
+      raise_error(p, flag, raised);
+      expect_gone(p, raised, name);
+      expect_flags(p, 3'(1 << flag), {name, " set"});
+      write_reg(p / 8, 8'h20 + p % 8, 32'(1 << flag));
+      cleared = core_edge;
+      core_cycles(20);
+      if (watch_first_from == NEVER || watch_first_from > cleared + 8)
+        fail($sformatf("%s: port %0d not chosen again after its clear (first at allocator edge %0d, response at %0d)",
+                       name, p, watch_first_from, cleared));
+      expect_flags(p, 3'b000, {name, " cleared"});
+    end
+  endtask
+
+  // The watchers named the port up to allocator edge F+7 and not from F+8.
+  task automatic expect_gone(int p, int raised, string what);
+    while (core_edge < raised + 30) core_cycles(1);
+    if (watch_last_before != raised + 7)
+      fail($sformatf("%s: port %0d last chosen at allocator edge %0d, flag at edge %0d, expected %0d", what, p,
+                     watch_last_before, raised, raised + 7));
+    if (watch_first_from != NEVER)
+      fail($sformatf("%s: port %0d chosen at allocator edge %0d with a flag set from edge %0d", what, p,
+                     watch_first_from, raised));
+  endtask
+
+  task automatic expect_flags(int p, bit [2:0] flags, string what);
+    bit [31:0] data;
+    bit error;
+    read_reg(p / 8, 8'h20 + p % 8, data, error);
+    if (error || data[2:0] !== flags || (flags != 0 && data[6:4] !== 3'd7))
+      fail($sformatf("%s: STATUS of port %0d %h (error %b)", what, p, data, error));
+  endtask
+
+  // Waits for a ring_clk edge at the same phase of core_clk as at every
+  // earlier call, so that a host access sent from there takes the same core
+  // edges through the ring and the tile's request synchronizer.
+  task automatic ring_align(output int edge_number);
+    int waited = 0;
+    repeat (4) @(posedge ring_clk);
+    forever begin
+      real phase;
+      @(posedge ring_clk);
+      phase = ($realtime - core_rise_time) / CORE_PERIOD;
+      if (ring_phase_target < 0.0 && phase > 0.2 && phase < 0.3) ring_phase_target = phase;
+      if (ring_phase_target >= 0.0 && phase > ring_phase_target - 0.0001 && phase < ring_phase_target + 0.0001) break;
+      waited++;
+      if (waited > 4000) begin
+        fail("ring_clk never came back to its aligned phase");
+        break;
+      end
+    end
+    edge_number = core_edge;
+  endtask
+
+  // A limit write to an enabled idle port of tile t from an aligned ring
+  // edge. link_vc_avail follows one edge after the write lands, which gives
+  // the landing edge of any aligned write to that tile.
+  int landing_port = -1;
+  bit landing_level;
+  int landing_shown;
+
+  always @(negedge core_clk)
+    if (landing_port >= 0 && landing_shown < 0 && link_vc_avail[landing_port*VCS] === landing_level)
+      landing_shown = core_edge;
+
+  task automatic landing_of(int t, int k, bit [6:0] limit, output int landing);
+    int start;
+    ring_align(start);
+    landing_shown = -1;
+    landing_level = limit != 0;
+    landing_port = 8 * t + k;
+    write_reg(t, 2 * k, {4{1'b0, limit}});
+    core_cycles(4);
+    landing = landing_shown - 1 - start;
+    if (landing_shown < 0) fail($sformatf("limit write to port %0d never showed on link_vc_avail", landing_port));
+    landing_port = -1;
+  endtask
+
+  // Routes leave a port with a flag within the congestion budget and come
+  // back after the clear, for each flag.
+  task automatic run_error_route();
+    int p = 13;
+    start();
+    clear_status_first = 1;
+    watch(p);
+    program_tiles(8'h03, 0);
+    traffic_on = 1;
+    requests_on = 1;
+    core_cycles(150);
+    if (watch_last_before < core_edge - 10) fail($sformatf("port %0d not chosen before its flag", p));
+    flag_rounds(p, "in tile 1");
+    core_cycles(50);
+  endtask
+
+  // A flag raised on a port of the group in every cycle from the power-down
+  // to the clamps, the clamp edge included. After power-up and programming
+  // the port is routed again, and each flag and its clear take it out and
+  // back.
+  task automatic run_error_clamp();
+    int p = 44;
+    start();
+    clear_status_first = 1;
+    watch(p);
+    power_up(16);
+    program_tiles(8'h21, 0);
+    traffic_on = 1;
+    requests_on = 1;
+    core_cycles(150);
+    if (watch_last_before < core_edge - 10) fail($sformatf("port %0d not chosen before the power-down", p));
+
+    // power-down with the flag raised up to and at the clamp edge
+    watch_from = NEVER;
+    inject_every[p] = 1;
+    power_down();
+    wait_group_off(3000);
+    inject_every[p] = 0;
+    if (clamp_edge == NEVER || injected_first[p] == NEVER || injected_first[p] > clamp_edge || injected_edge[p] < clamp_edge)
+      fail($sformatf("ack_window on port %0d raised from edge %0d to %0d, clamps at %0d", p, injected_first[p],
+                     injected_edge[p], clamp_edge));
+    if (watch_last_before > injected_first[p] + 7 || watch_first_from != NEVER)
+      fail($sformatf("port %0d chosen at allocator edge %0d or %0d, flag from edge %0d", p, watch_last_before,
+                     watch_first_from, injected_first[p]));
+    core_cycles(40);
+
+    // back up: the group's reset cleared the flag
+    power_up(16);
+    expect_flags(p, 3'b000, "after power-up");
+    program_tiles(8'h20, 0);
+    core_cycles(60);
+    if (watch_first_from == NEVER) fail($sformatf("port %0d not chosen after power-up and programming", p));
+
+    // each flag and its clear
+    flag_rounds(p, "in tile 5 after power-up");
+    hold_power_request = 0;
+    core_cycles(50);
+  endtask
+
+  // The first request that reads the port's computed value again, accepted
+  // at edge C+4 after the clear lands at edge C, may choose it, and its
+  // decision reaches the allocator at C+8.
+  task automatic run_error_return();
+    int p = 21;
+    int calibration = 7;                // port 23, enabled with no credit and idle
+    int landing;
+    int landing_again;
+    int start_edge;
+    int raised;
+    start();
+    clear_status_first = 1;
+    watch(p);
+    program_tiles(8'h04, 0, 8'h7F);
+    write_reg(2, 8'h10 + calibration, {16'd0, 8'd64, 8'd1});
+    traffic_on = 1;
+    requests_on = 1;
+    core_cycles(100);
+    landing_of(2, calibration, 7'd4, landing);
+    raise_error(p, FLAG_ACK_WINDOW, raised);
+    expect_gone(p, raised, "ack_window");
+
+    // clear from the aligned edge
+    ring_align(start_edge);
+    write_reg(p / 8, 8'h20 + p % 8, 32'h4);
+    core_cycles(20);
+    if (watch_first_from != start_edge + landing + 8)
+      fail($sformatf("port %0d chosen again first at allocator edge %0d, clear at edge %0d, expected %0d", p,
+                     watch_first_from, start_edge + landing, start_edge + landing + 8));
+    landing_of(2, calibration, 7'd0, landing_again);
+    if (landing_again != landing)
+      fail($sformatf("aligned writes landed %0d and %0d edges after the ring edge", landing, landing_again));
+    note($sformatf("aligned writes to tile 2 landed %0d core edges after the ring edge", landing));
+    core_cycles(50);
+  endtask
 
 endmodule
