@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=power_cycle",
       "+test=group_off",
-      "+test=power_down_busy",
+      "+test=power_down_busy,power_rewrite",
       "+test=power_lost",
       "+test=core_reset",
       "+test=ring_reset",

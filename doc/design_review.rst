@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone. Row 22 comes from a review of test time after the RTL freeze, and its fix is a later RTL change. Rows 23 to 28 come from the review of ECO 1 (section Review of ECO 1, after release 1.1).
+The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets. Every row below is a fault shown by a failing case, with the fix now in the design and the test or run that covers it. Rows 1 to 10 come from the first review, which covered ordinary operation, limits and mode changes, and budgets. Rows 11 to 15 come from a second review of the power, reset, retry and exception rules, where the cases were worked on paper and nothing was run. Row 16 changes the architecture after the top's first layout, and its case is a failing path of that layout. Rows 17 to 21 come from a review of that change and of the top's clock balance, port buffers, margins and reset crossing bounds, where the cases were worked from the requirements, the plan and the change alone. Row 22 comes from a review of test time after the RTL freeze, and its fix is a later RTL change. Rows 23 to 28 come from the review of ECO 1 (section Review of ECO 1, after release 1.1). Rows 29 to 31 come from cases worked cycle by cycle through release 1.3's power sequencer, clamps and crossing constraints, and their fixes are release 1.4.
 
 Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
 
@@ -172,3 +172,18 @@ ECO 1 makes a port with an error flag set report congestion 7, and it changes th
      - B
      - The race is repeated with identical ring timing and the error at every offset at which the write can land. Exactly one offset must keep the port at 7 throughout.
      - Tile bench ``error_race``.
+   * - 29
+     - ``group_on`` is written 1 while the group isolates or stops, and the board drops power good in the cycle after ``pwr_sw_req`` falls. ``OFF`` leaves at once, so the request is low for 1 ns, ``POWER_UP`` takes the power good from before the fall, and ``SETTLE`` then sees the fall as a loss: ``PWR_STATUS`` reads 0xE0 and the group stays off.
+     - A
+     - A four-phase handshake (interface specification, Switched group and power sequencing). The request stays low for at least 16 core cycles and until the sequencer sees power good low, and the board must drop power good after the request falls and hold it low until the request rises.
+     - Top bench ``power_rewrite``, 16 power-downs with ``group_on`` written from the last cycle of ``STOP`` into ``OFF`` and a board that drops power good in the cycle after the request falls. The handshake is checked at every rise of the request in every top run.
+   * - 30
+     - The sequencer's clamp enable switches the clamps of the group's ring outputs at a ``core_clk`` edge. A loss within the clamp net's skew of the ``ring_clk`` edge that takes a response's last beat gives the master a normal response with wrong data, or two responses, or none. The same holds for a beat that tile 6 passes to tile 7. The crossing constraints bounded every path from the clamp enables into ``ring_clk``, and the crossing waiver called them qualified.
+     - A
+     - The group's ring outputs are clamped from the ring master's own bypass register, on ``ring_clk``. The crossing exceptions and waivers name their end points, with a reason for each group.
+     - Sign-off's crossing check with the listed crossings only: on release 1.3's top it reports 123 crossings from the clamp enable into the master's receive registers and the ring inputs of tiles 5 to 7, and on release 1.4's top none (``runs/release-1.4.rst``).
+   * - 31
+     - ``CLOCK`` lasts 16 cycles, but the group's first gated ring edge comes 8 to 16 ns after it starts, so the ring flops see one or two edges in reset before ``UNCLAMP``. When the ring enable synchronizer resolves late, a tile's core side leaves reset at the edge at which its request synchronizer still shows a ring node's power-up request, and can carry out a write of random fields.
+     - A
+     - ``CLOCK`` lasts 32 cycles, which gives at least three gated ring edges in reset with a late stage and 16 core edges of margin for the core side (specification, Power sequencing).
+     - Top bench, every run that powers the group up: ``req_ready`` must rise 47 to 56 edges plus ``SETTLE`` after power good.

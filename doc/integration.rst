@@ -162,15 +162,23 @@ The only timing exceptions are the crossings between the two unrelated clocks an
      - one core period after the port's input delay and the mean ``ring_clk`` arrival
      - The sequencer sees the ring reset only through its synchronizer. The bound counts from the port's own input delay, so it also holds in ``shift``, where the tester's delay is 3 ns.
    * - top
-     - Sequencer's acknowledge, read data and error, bypass request and force, the group's ring clock enable and ring release into ``ring_clk``, and the clamp enable through the clamps of tile 7's ring outputs
+     - Sequencer's acknowledge, bypass request and force (its clamp enable), the group's ring clock enable and ring release into the first stages of their ``ring_clk`` synchronizers
      - 1.0 ns
-     - Held fields, or signals that enter ``ring_clk`` through synchronizers. The clamp enable switches only while the ring master is bypassed or is being forced into bypass, and the master then ignores those outputs.
+     - These signals enter ``ring_clk`` only through the synchronizers.
+   * - top
+     - Sequencer's read data and error into the ring master's response registers
+     - 1.0 ns
+     - Held from the acknowledge until the request falls, and taken after the acknowledge has passed its synchronizer.
+   * - top
+     - Clamp enable into the scan inputs of tiles 5 to 7 and ``scan_out[17]``, through the scan clamps of the switched ring chain
+     - 1.0 ns
+     - The chain shifts only in ``shift``, where ``scan_mode`` holds the clamps open, and in the functional modes ``scan_en`` leaves these inputs unselected.
    * - top
      - ``pwr_sw_good`` into its synchronizer, and the sequencer to ``pwr_sw_req``
      - 1.0 ns
      - The board's power handshake has no clock. Hold is not checked at an asynchronous input or an unclocked output.
 
-The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live.
+The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live. The group's ring clamps take their enable from the ring master's bypass register, so they are ordinary ``ring_clk`` paths.
 
 ATPG masking
 ------------
@@ -362,10 +370,10 @@ Sequencing
 
 The sequencer steps the group through power-up and power-down on ``core_clk`` (interface specification, section Switched group and power sequencing):
 
-- Power-up starts when software sets ``group_on``. The sequencer raises ``pwr_sw_req`` and waits for the synchronized ``pwr_sw_good`` and then ``SETTLE`` cycles (1,024 at reset). It runs the group's clocks for 16 cycles with the resets held, releases the clamps, and releases the resets for 16 cycles before the ring master leaves bypass between packets. Software then writes the limits, clears ``STATUS`` and sets the port enables.
+- Power-up starts when software sets ``group_on``. The sequencer raises ``pwr_sw_req`` and waits for the synchronized ``pwr_sw_good`` and then ``SETTLE`` cycles (1,024 at reset). It runs the group's clocks for 32 cycles with the resets held, releases the clamps, and releases the resets for 16 cycles before the ring master leaves bypass between packets. Software then writes the limits, clears ``STATUS`` and sets the port enables.
 - Power-down starts when software clears ``group_on``. The fence holds for ``DRAIN`` cycles (64 at reset, at least 8), the ring master enters bypass, resets and clamps are asserted for 4 cycles, the clocks stop for 4 cycles, and ``pwr_sw_req`` falls.
 
-The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks. While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.
+The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks, and it must then drop ``pwr_sw_good`` and hold it low until the request rises again. The request stays low for at least 16 core cycles and until the sequencer has seen power good low (interface specification, Switched group and power sequencing). While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.
 
 If ``pwr_sw_good`` falls in any state from ``SETTLE`` to ``BYPASS``, the clamps, the fence and the ring bypass assert at most 4 core cycles later, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns that this takes at 1.0 GHz in section Loss of VDD_SW without a request.
 

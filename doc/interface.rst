@@ -394,7 +394,7 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
      - held
      - on
      - on
-     - ``group_on`` = 1
+     - ``group_on`` = 1, after at least 16 cycles and once the synchronizer shows power good at 0
    * - 1
      - ``POWER_UP``
      - 1
@@ -418,7 +418,7 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
      - held
      - on
      - on
-     - 16 cycles
+     - 32 cycles
    * - 4
      - ``UNCLAMP``
      - 1
@@ -484,13 +484,21 @@ Tiles 4 to 7 are on VDD_SW. The sequencer runs on ``core_clk`` and takes ``pwr_s
      - on
      - 4 cycles, then ``OFF``
 
-Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The ring master switches only while no command is outstanding, and ``BYPASS`` and ``JOIN`` last until the sequencer sees it switch. At the rated clocks, once no command is outstanding, that takes about 11 to 15 core cycles from the edge that enters the state. Up to 3 ``ring_clk`` cycles are spent in the master's synchronizer and switch, and 3 ``core_clk`` cycles in the sequencer's synchronizer and state register, so a slower ``core_clk`` lengthens it. A synchronizer stage that resolves a cycle late adds one cycle of its clock. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63.
+Bypass is requested in every state but ``JOIN``, ``ON`` and ``FENCE``. The ring master switches only while no command is outstanding, and ``BYPASS`` and ``JOIN`` last until the sequencer sees it switch. At the rated clocks, once no command is outstanding, that takes about 11 to 15 core cycles from the edge that enters the state. Up to 3 ``ring_clk`` cycles are spent in the master's synchronizer and switch, and 3 ``core_clk`` cycles in the sequencer's synchronizer and state register, so a slower ``core_clk`` lengthens it. A synchronizer stage that resolves a cycle late adds one cycle of its clock. The fence forces the group's congestion values to 7 at the top's collect register, holds the group's ``req_ready`` at 0 and gates the group's ``req_valid`` inside the top, so that no new decision in any tile names a port of the group, while decisions already made drain. The clamps force every output of tiles 4 to 7 to its safe value: ``cong_out`` to 7, and every other output (valids, ready, credits, replay, decisions, ring and scan outputs) to 0. ``link_vc_avail`` and ``link_tx_allow`` are then 0 for ports 32 to 63. The ring outputs are clamped on ``ring_clk`` whenever the ring master is in bypass, and the others in the states that the table gives.
 
 Power-down walks ``FENCE``, ``BYPASS``, ``ISOLATE`` and ``STOP``. Ports of the group read 7 at the allocator from the sixth edge after the fence starts, and the fence lasts at least 8 cycles, so no decision sampled after the clamps assert names a port of the group. ``pwr_sw_req`` falls only after the group is clamped, in reset and without clocks, so the board may turn VDD_SW off once it has fallen.
 
+The request and power good form a four-phase handshake with the board:
+
+- ``pwr_sw_req`` falls at the edge that enters ``OFF``. It stays 0 for at least 16 core cycles (16 ns at the rated clock), and until the synchronizer shows ``pwr_sw_good`` at 0. Only then, with ``group_on`` = 1, does the sequencer enter ``POWER_UP`` and raise it again.
+- After ``pwr_sw_req`` falls, the board must drop ``pwr_sw_good`` and hold it at 0 until the request rises again, even when it keeps VDD_SW on.
+- The board raises ``pwr_sw_good`` only while ``pwr_sw_req`` is 1, once VDD_SW is in range.
+
+``POWER_UP`` therefore never takes a power good from before the request fell. A ``group_on`` written 1 while the group powers down is kept, and the group powers up again once ``OFF`` has seen the handshake.
+
 If power good falls in any state from ``SETTLE`` to ``BYPASS`` while ``pwr_sw_req`` is 1, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, ``lost`` is set and ``group_on`` is cleared, so the group stays off until software asks again. The loss wins over a software write of ``group_on`` or of ``lost`` in the same cycle. A forced bypass overrides the rule that bypass switches between packets. The ring master then discards any partial packet, answers the outstanding command with one error response if it was a tile command in the ring, and discards the old packet if it returns later. A command whose path does not pass the group, because the master was already in bypass, or whose response has already reached the master, is answered normally. A command to tiles 0 to 3 that gets the error may still have been carried out. An access to target 8 in progress completes normally. A returning packet is taken only when its kind is a response and its tag, write bit, target and address match the outstanding command. After the error response for a command to tiles 0 to 3, ``ring_cmd_ready`` stays 0 until the old response has passed tile 3, so that the next command never meets it in the ring.
 
-The board must keep VDD_SW within its operating range for at least 100 ns after ``pwr_sw_good`` falls without a request. Clamps assert at most 4 core cycles after the fall, and the rest is margin for the synchronizer and the clamp wiring.
+The board must keep VDD_SW within its operating range for at least 100 ns after ``pwr_sw_good`` falls without a request. Clamps assert at most 4 core cycles after the fall, and the ring clamps at most 4 ``ring_clk`` cycles after those, when the forced bypass has passed the ring master's synchronizer. The rest is margin for the synchronizers and the clamp wiring.
 
 While ``scan_mode`` is 1 the sequencer's outputs are forced to clamps and fence released, clocks enabled, resets released and ``pwr_sw_req`` held at 1, whatever its state. The ring bypass is not forced.
 

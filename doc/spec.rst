@@ -196,12 +196,15 @@ Exceptions are limited to crossings between ``ring_clk`` and ``core_clk`` and th
    * - Ring master's held access fields, request, bypass state and ``ring_rst_n`` into ``core_clk``
      - top
      - As in the tile. The request, bypass state and reset enter only through synchronizers.
-   * - Sequencer's acknowledge, read data and error, bypass request and force, and the group's ring clock enable and ring release into ``ring_clk``
+   * - Sequencer's acknowledge, bypass request and force (its clamp enable), and the group's ring clock enable and ring release into the first stages of their ``ring_clk`` synchronizers
      - top
-     - Held fields, or signals that enter ``ring_clk`` through synchronizers.
-   * - Clamp enable into ``ring_clk`` through the clamps of tile 7's ring outputs
+     - These signals enter ``ring_clk`` only through the synchronizers.
+   * - Sequencer's read data and error into the ring master's response registers
      - top
-     - The clamp enable changes only while the ring master is in bypass or is being forced into it, and the master then ignores those outputs.
+     - Held from the acknowledge until the request falls, and taken after the acknowledge has passed its synchronizer.
+   * - Clamp enable into the scan inputs of tiles 5 to 7 and ``scan_out[17]``, through the scan clamps of the switched ring chain
+     - top
+     - The chain shifts only in ``shift``, where ``scan_mode`` holds the clamps open, and in the functional modes ``scan_en`` leaves these inputs unselected.
    * - ``pwr_sw_good`` into its synchronizer, and ``pwr_sw_req``
      - top
      - Static enables of the board regulator, without a clock.
@@ -403,17 +406,17 @@ Domains
      - VDD_SW, VSS
      - Tiles 4 to 7
 
-The UPF states both domains, the supply states (VDD on, VDD_SW on or off), and the isolation of every ``PD_SW`` output in the parent, clamped to 0 except ``cong_out`` to 1 (the value 7), under the sequencer's clamp enable, active high. The clamps are written in the RTL, and the UPF names them as that isolation so that the checks find every output covered. The switch is the board's regulator, so the design has no switch cells. Both domains run at the same voltage and need no level shifters, and no state is retained. Inputs of a switched tile need no isolation, because the receiving gates have no supply while it is off.
+The UPF states both domains, the supply states (VDD on, VDD_SW on or off), and the isolation of every ``PD_SW`` output in the parent, clamped to 0 except ``cong_out`` to 1 (the value 7), active high, under the sequencer's clamp and fence enables and, for the ring outputs, the ring master's bypass (``ring_clamp``). The clamps are written in the RTL, and the UPF names them as that isolation so that the checks find every output covered. The switch is the board's regulator, so the design has no switch cells. Both domains run at the same voltage and need no level shifters, and no state is retained. Inputs of a switched tile need no isolation, because the receiving gates have no supply while it is off.
 
 Power sequencing
 ~~~~~~~~~~~~~~~~
 
 The sequencer's states, outputs and registers are given in the interface specification, section Switched group and power sequencing. In outline:
 
-- Power-up requests VDD_SW, waits for the synchronized power good and ``SETTLE`` cycles (1,024 at reset, about 1 us), runs the group's clocks for 16 cycles with resets held, releases the clamps, releases the resets for 16 cycles, and then lets the ring master leave bypass between packets. Software then programs the ports and enables them by the enable sequence of the interface specification (section Credit counters).
-- Power-down fences the group for ``DRAIN`` cycles (64 at reset, at least 8), enters ring bypass, asserts resets and clamps for 4 cycles, stops the clocks for 4 cycles and drops the request.
+- Power-up requests VDD_SW, waits for the synchronized power good and ``SETTLE`` cycles (1,024 at reset, about 1 us), runs the group's clocks for 32 cycles with resets held, releases the clamps, releases the resets for 16 cycles, and then lets the ring master leave bypass between packets. Software then programs the ports and enables them by the enable sequence of the interface specification (section Credit counters).
+- Power-down fences the group for ``DRAIN`` cycles (64 at reset, at least 8), enters ring bypass, asserts resets and clamps for 4 cycles, stops the clocks for 4 cycles and drops the request. The request stays low for at least 16 cycles and until power good is seen low, by the handshake of the interface specification, before a new power-up raises it.
 
-The 16 clocked cycles before the clamps release give every flop of the group at least three ``ring_clk`` edges in reset, since synchronous resets need clock edges. The 16 cycles after the release cover the group's ring reset release through its two-stage ``ring_clk`` synchronizer (at most 12 ns) before the ring master rejoins the group.
+The 32 clocked cycles of ``CLOCK`` give every flop of the group at least three ``ring_clk`` edges in reset before the clamps release, since synchronous resets need clock edges. The group's ring clock gate opens only after ``clock_enable`` has passed its two-stage ``ring_clk`` synchronizer, so the first gated ring edge comes 8 to 12 ns after ``CLOCK`` starts, and 12 to 16 ns when the first stage resolves late. At least four gated ring edges therefore fall before ``UNCLAMP`` at 32 ns, and three with one more edge lost. The tiles' core side leaves reset at the edge after ``RELEASE`` starts, 34 ns after ``CLOCK`` starts. Each ring node's request is 0 from its first gated edge, and the core side's request synchronizer shows that two core edges later, at most 18 ns after ``CLOCK`` starts, which leaves 16 core edges before the core side can take a request. The 16 cycles after the release cover the group's ring reset release through its two-stage ``ring_clk`` synchronizer (at most 12 ns) before the ring master rejoins the group.
 
 IR drop
 ~~~~~~~
@@ -592,7 +595,7 @@ The values that a switched tile shows to the rest of the switch, at the top's si
      - ``RELEASE``
      - ``req_ready`` 0 (fence), link outputs 0 (ports disabled), no decisions
      - 7
-     - bypassed, the group's ring nodes leaving reset
+     - bypassed, the group's ring nodes leaving reset, its ring outputs clamped until the master leaves bypass
    * - Joined
      - ``JOIN``, ``ON``
      - ``req_ready`` 1 and decisions 4 cycles after each request. Link outputs stay 0 until software enables each port.
@@ -609,7 +612,7 @@ The fence forces the group's values to 7 at the collect register and holds the g
 Loss of VDD_SW without a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If power good falls in any state from ``SETTLE`` to ``BYPASS``, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding command with exactly one error response, and discards the old packet by its tag if it returns.
+If power good falls in any state from ``SETTLE`` to ``BYPASS``, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding tile command in the ring with one error response unless its response has already arrived, and discards the old packet by its tag if it returns. Every command gets exactly one response. The group's ring outputs are clamped from the master's own bypass register, on ``ring_clk``, so no ring register of the master or of the group's nodes takes a beat that a clamp cuts between its edges. The ring clamps therefore assert up to 4 ``ring_clk`` cycles after the others.
 
 The board must keep VDD_SW in range until the clamps hold every output. The warning time follows from the synchronizer:
 
@@ -630,5 +633,9 @@ The board must keep VDD_SW in range until the clamps hold every output. The warn
      - 0.5 ns
    * - Total at 1.0 GHz
      - 4.5 ns
+   * - Ring clamps: the forced bypass through the ring master's synchronizer, with a metastable first stage, and its bypass register
+     - 4 ``ring_clk`` cycles more (16 ns)
+   * - Ring clamps, total at the rated clocks
+     - 20.5 ns
 
-The interface specification asks for 100 ns, which leaves 95 ns of margin and still holds with a core clock as slow as 40 MHz during bring-up. Decisions sampled in the five cycles after the clamps assert can still name a port of the group, but the clamped ``link_vc_avail`` of that port lets no flit launch.
+The interface specification asks for 100 ns. That leaves 79.5 ns of margin at the rated clocks, and still holds with a core clock as slow as 48 MHz during bring-up. With a slower core clock the board must keep VDD_SW in range for 4 core cycles and 16.5 ns after power good falls. Decisions sampled in the five cycles after the clamps assert can still name a port of the group, but the clamped ``link_vc_avail`` of that port lets no flit launch.

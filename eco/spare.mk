@@ -121,7 +121,7 @@ spare-tile: spare-tile-layout eco1-tile-synth
 	$(MAKE) $(SPARE_VARS) $(SPARE_DONE) tile-handoff tile-equiv-final
 
 # TOP SPARES
-# The top starts from release 1.2's routed database, which is release 1.1's, and takes the spare tile's views. The
+# The top starts from its routed database, laid out from the RTL in rtl/top, and takes the spare tile's views. The
 # placed DEF, the floorplan's geometry and the bumps come along for the own checks. The groups follow the top's
 # logic within the share's upper bound (spare_plan.py), outside the tiles' halos, the column gap's clock region,
 # the switched rectangle and the clamps.

@@ -70,14 +70,16 @@ reason = "the ring reset reaches the sequencer through a synchronizer, for the j
 scheme = "synchroniser"
 from = ["u_ring_master.access_request_q*", "u_ring_master.bypass_q*", "u_power_sequencer.access_ack_q*", "u_power_sequencer.bypass_request_q*", "u_power_sequencer.clamp_q*", "u_power_sequencer.clock_enable_q*", "u_power_sequencer.release_q*"]
 to = ["u_power_sequencer.u_access_sync*", "u_power_sequencer.u_bypass_sync*", "u_ring_master.u_ack_sync*", "u_ring_master.u_bypass_sync*", "u_ring_enable_sync*", "u_ring_release_sync*"]
-reason = "register handshake between the ring master and the sequencer, bypass request, force and state, and the group's ring clock enable and ring release"
+reason = "register handshake between the ring master and the sequencer, bypass request, force (the sequencer's clamp enable) and state, and the group's ring clock enable and ring release. The group's ring clamps switch on ring_clk from the master's bypass, so the clamp enables reach ring_clk only here"
+
+[[crossing]]
+scheme = "static"
+from = ["u_power_sequencer.clamp_q_channel*"]
+to = ["u_tile5.scan_in*", "u_tile6.scan_in*", "u_tile7.scan_in*", "scan_out[17]"]
+reason = "the group's scan clamps on the switched tiles' ring scan chain: it shifts only in shift mode, where scan_mode holds the clamps open, and in the functional modes scan_en leaves these scan inputs unselected"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.cmd_write_q*", "u_ring_master.cmd_addr_q*", "u_ring_master.cmd_data_q*", "u_power_sequencer.access_rdata_q*", "u_power_sequencer.access_error_q*"]
 reason = "access fields and response held stable while the request or acknowledge is high, taken after its synchronizer"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_power_sequencer.clamp_q*"]
-reason = "the clamps of tile 7's ring outputs switch while the ring master is bypassed, except on a power loss, whose synchronized force discards the packet that they cut"

@@ -11,7 +11,7 @@ tile = "build/spare/tile"
 views = "build/spare/tile/handoff"
 
 # FROZEN RELEASE
-# The spare step starts from release 1.2's routed top, which is release 1.1's, and takes the spare tile's views
+# The spare step starts from the top's routed database, laid out from the RTL in rtl/top, and takes the spare tile's views
 # and GDS. Its groups take the place of fill and decap.
 [frozen]
 start = "build/eco1/top/cru_top.def"
@@ -19,12 +19,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_g*"]
 reason = "the spare groups and their tie cells are new, and each group's flop is a new register with its clock tied low"
 
-# 64 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
-# 128 tie nets and one neighbour a group.
+# 71 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
+# 142 tie nets and one neighbour a group.
 [[goal]]
 figure = "cells_added"
-min = 832
-max = 832
+min = 923
+max = 923
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 192
+max = 213
 
 # HARDENED TILE
 # The views are the spare tile's, each written with one corner loaded, and its own sign-off run must pass.
@@ -103,14 +103,16 @@ reason = "the ring reset reaches the sequencer through a synchronizer, for the j
 scheme = "synchroniser"
 from = ["u_ring_master.access_request_q*", "u_ring_master.bypass_q*", "u_power_sequencer.access_ack_q*", "u_power_sequencer.bypass_request_q*", "u_power_sequencer.clamp_q*", "u_power_sequencer.clock_enable_q*", "u_power_sequencer.release_q*"]
 to = ["u_power_sequencer.u_access_sync*", "u_power_sequencer.u_bypass_sync*", "u_ring_master.u_ack_sync*", "u_ring_master.u_bypass_sync*", "u_ring_enable_sync*", "u_ring_release_sync*"]
-reason = "register handshake between the ring master and the sequencer, bypass request, force and state, and the group's ring clock enable and ring release"
+reason = "register handshake between the ring master and the sequencer, bypass request, force (the sequencer's clamp enable) and state, and the group's ring clock enable and ring release. The group's ring clamps switch on ring_clk from the master's bypass, so the clamp enables reach ring_clk only here"
+
+[[crossing]]
+scheme = "static"
+from = ["u_power_sequencer.clamp_q_channel*"]
+to = ["u_tile5.scan_in*", "u_tile6.scan_in*", "u_tile7.scan_in*", "scan_out[17]"]
+reason = "the group's scan clamps on the switched tiles' ring scan chain: it shifts only in shift mode, where scan_mode holds the clamps open, and in the functional modes scan_en leaves these scan inputs unselected"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.cmd_write_q*", "u_ring_master.cmd_addr_q*", "u_ring_master.cmd_data_q*", "u_power_sequencer.access_rdata_q*", "u_power_sequencer.access_error_q*"]
 reason = "access fields and response held stable while the request or acknowledge is high, taken after its synchronizer"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_power_sequencer.clamp_q*"]
-reason = "the clamps of tile 7's ring outputs switch while the ring master is bypassed, except on a power loss, whose synchronized force discards the packet that they cut"

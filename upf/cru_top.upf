@@ -33,13 +33,14 @@ add_pst_state switched_off -pst cru_states -state {ON OFF GROUND}
 
 # ISOLATION
 # The clamps are ordinary AND and OR gates in the RTL (iso_clamp_low and iso_clamp_high instances of cru_top),
-# placed in always-on rows. These strategies describe them, with the sequencer's clamp and fence outputs as
-# the isolation signals, so that an implementation tool must not add cells of its own.
+# placed in always-on rows. These strategies describe them, with the sequencer's clamp and fence outputs and the
+# ring master's bypass as the isolation signals, so that an implementation tool must not add cells of its own.
 set links_west {}
 set links_east {}
 set ready_west {}
 set ready_east {}
 set channel {}
+set ring {}
 set congestion {}
 foreach tile {4 5 6 7} {
     set side [expr {$tile < 6 ? "west" : "east"}]
@@ -47,8 +48,11 @@ foreach tile {4 5 6 7} {
         lappend links_$side u_tile$tile/$port
     }
     lappend ready_$side u_tile$tile/req_ready
-    foreach port {dec_valid dec_port dec_cand ring_out_valid ring_out_first ring_out_data scan_out} {
+    foreach port {dec_valid dec_port dec_cand scan_out} {
         lappend channel u_tile$tile/$port
+    }
+    foreach port {ring_out_valid ring_out_first ring_out_data} {
+        lappend ring u_tile$tile/$port
     }
     lappend congestion u_tile$tile/cong_out
 }
@@ -65,6 +69,11 @@ foreach side {west east} {
 set_isolation iso_channel -domain PD_SW -elements $channel \
     -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent \
     -isolation_signal u_power_sequencer/clamp_channel -isolation_sense high
+
+# The ring outputs are clamped on ring_clk from the ring master's bypass (ring_clamp in cru_top).
+set_isolation iso_ring -domain PD_SW -elements $ring \
+    -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent \
+    -isolation_signal ring_clamp -isolation_sense high
 
 # Congestion clamps high, to 7, the value of an unavailable port.
 set_isolation iso_congestion -domain PD_SW -elements $congestion \

@@ -29,11 +29,26 @@ set_max_delay $ring_reset_bound -ignore_clock_latency -from [get_ports ring_rst_
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 
 # CORE_CLK TO RING_CLK
-# The sequencer holds the read data and error from its acknowledge until the request falls. Its bypass
-# request and force, and the group's ring clock enable and ring release, enter ring_clk through synchronizers.
-# The clamp enable also reaches the ring master through the clamps of tile 7's ring outputs.
-# It switches there while the ring master is bypassed, or on a power loss together with a forced bypass that
-# discards the cut packet. These paths into ring_clk are bounded to one core period, without a hold check.
-set core_to_ring [get_cells {u_power_sequencer.access_ack_q* u_power_sequencer.access_rdata_q* u_power_sequencer.access_error_q* u_power_sequencer.bypass_request_q* u_power_sequencer.clamp_q* u_power_sequencer.clock_enable_q* u_power_sequencer.release_q*}]
-set_max_delay 1000 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
-set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+# The sequencer's acknowledge, its bypass request and force, and the group's ring clock enable and ring release
+# enter ring_clk only at the first stage of a synchronizer. These paths are bounded to one core period, without a
+# hold check.
+set core_to_ring_sync [get_cells {u_power_sequencer.access_ack_q* u_power_sequencer.bypass_request_q* u_power_sequencer.clamp_q$* u_power_sequencer.clock_enable_q* u_power_sequencer.release_q*}]
+set ring_first_stages [get_cells {u_ring_master.u_ack_sync.sync_stage1* u_ring_master.u_bypass_sync.sync_stage1* u_ring_enable_sync.sync_stage1* u_ring_release_sync.sync_stage1*}]
+set_max_delay 1000 -ignore_clock_latency -from $core_to_ring_sync -to $ring_first_stages
+set_false_path -hold -from $core_to_ring_sync -to $ring_first_stages
+
+# The sequencer holds the read data and error from its acknowledge until the request falls, and the ring master
+# takes them into its response after the acknowledge has passed its synchronizer. These paths are bounded to one
+# core period, without a hold check.
+set held_response [get_cells {u_power_sequencer.access_rdata_q* u_power_sequencer.access_error_q*}]
+set response_registers [get_cells {u_ring_master.rsp_data_q* u_ring_master.rsp_error_q*}]
+set_max_delay 1000 -ignore_clock_latency -from $held_response -to $response_registers
+set_false_path -hold -from $held_response -to $response_registers
+
+# The switched tiles' ring scan chain passes the group's scan clamps, whose enable is a core_clk register. It
+# shifts only in shift mode, where scan_mode holds the clamps open, and in the functional modes scan_en leaves
+# these scan inputs unselected. These paths are bounded to one core period, without a hold check.
+set group_scan_clamp [get_cells {u_power_sequencer.clamp_q_channel$*}]
+set group_ring_scan [concat [get_pins {u_tile5/scan_in[2] u_tile6/scan_in[2] u_tile7/scan_in[2]}] [get_ports {scan_out[17]}]]
+set_max_delay 1000 -ignore_clock_latency -from $group_scan_clamp -to $group_ring_scan
+set_false_path -hold -from $group_scan_clamp -to $group_ring_scan

@@ -173,6 +173,14 @@ module cru_top
     .access_error   (access_error)
   );
 
+  // RING CLAMPS
+  // The group's ring outputs are clamped from the master's own bypass, on
+  // ring_clk, not from the sequencer's clamp enable. A clamp that switched
+  // between ring edges could cut a beat that a ring register still takes.
+  logic ring_clamp;
+
+  assign ring_clamp = bypass_state & ~scan_mode;
+
   // SWITCHED GROUP CLOCKS AND RESETS
   // The ring enable synchronizer is never reset, so a ring reset alone keeps
   // the group's ring clock running while its nodes take their reset.
@@ -474,7 +482,7 @@ module cru_top
   iso_clamp_low #(
     .WIDTH (2+RING_BITS)
   ) u_iso_ring_t4 (
-    .clamp    (clamp_channel),
+    .clamp    (ring_clamp),
     .data_in  ({tile_ring_valid[4], tile_ring_first[4], tile_ring_data[4]}),
     .data_out ({safe_ring_valid[4], safe_ring_first[4], safe_ring_data[4]})
   );
@@ -569,7 +577,7 @@ module cru_top
   iso_clamp_low #(
     .WIDTH (2+RING_BITS)
   ) u_iso_ring_t5 (
-    .clamp    (clamp_channel),
+    .clamp    (ring_clamp),
     .data_in  ({tile_ring_valid[5], tile_ring_first[5], tile_ring_data[5]}),
     .data_out ({safe_ring_valid[5], safe_ring_first[5], safe_ring_data[5]})
   );
@@ -664,7 +672,7 @@ module cru_top
   iso_clamp_low #(
     .WIDTH (2+RING_BITS)
   ) u_iso_ring_t6 (
-    .clamp    (clamp_channel),
+    .clamp    (ring_clamp),
     .data_in  ({tile_ring_valid[6], tile_ring_first[6], tile_ring_data[6]}),
     .data_out ({safe_ring_valid[6], safe_ring_first[6], safe_ring_data[6]})
   );
@@ -759,7 +767,7 @@ module cru_top
   iso_clamp_low #(
     .WIDTH (2+RING_BITS)
   ) u_iso_ring_t7 (
-    .clamp    (clamp_channel),
+    .clamp    (ring_clamp),
     .data_in  ({tile_ring_valid[7], tile_ring_first[7], tile_ring_data[7]}),
     .data_out ({safe_ring_valid[7], safe_ring_first[7], safe_ring_data[7]})
   );

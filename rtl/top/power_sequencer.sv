@@ -57,7 +57,11 @@ module power_sequencer (
   localparam logic [15:0] SETTLE_RESET = 16'd1024;
   localparam logic [15:0] DRAIN_RESET = 16'd64;
   localparam logic [15:0] DRAIN_MIN = 16'd8;
-  localparam logic [15:0] CLOCK_CYCLES = 16'd16;
+  localparam logic [15:0] OFF_CYCLES = 16'd16;
+  // CLOCK is long enough for three gated ring edges in reset when the ring
+  // enable synchronizer resolves late, with core edges to spare before the
+  // tiles' core side leaves reset and reads their ring nodes' request.
+  localparam logic [15:0] CLOCK_CYCLES = 16'd32;
   localparam logic [15:0] RELEASE_CYCLES = 16'd16;
   localparam logic [15:0] ISOLATE_CYCLES = 16'd4;
   localparam logic [15:0] STOP_CYCLES = 16'd4;
@@ -222,22 +226,24 @@ module power_sequencer (
       ISOLATE: state_length = ISOLATE_CYCLES;
       STOP:    state_length = STOP_CYCLES;
       RELEASE: state_length = RELEASE_CYCLES;
+      OFF:     state_length = OFF_CYCLES;
       default: state_length = CLOCK_CYCLES;
     endcase
   end
 
   // The count holds at 1 outside the timed states and restarts when a timed
   // state ends, so neither an adder nor the next state sits before it. A
-  // SETTLE value of 0 ends the state after one cycle, like 1.
+  // SETTLE value of 0 ends the state after one cycle, like 1. OFF is timed
+  // too, but stays until group_on, so its count stops at its length.
   assign timer_done = count_q >= state_length;
-  assign timer_restart = timer_done | power_lost | (state_q inside {OFF, POWER_UP, UNCLAMP, JOIN, ON, BYPASS});
+  assign timer_restart = (timer_done & (state_q != OFF)) | power_lost | (state_q inside {POWER_UP, UNCLAMP, JOIN, ON, BYPASS});
 
   always_ff @(posedge clk) begin
     if (!joint_rst_n) begin
       count_q <= 16'd1;
     end else if (timer_restart) begin
       count_q <= 16'd1;
-    end else begin
+    end else if (!timer_done) begin
       count_q <= count_q + 16'd1;
     end
   end
@@ -246,8 +252,11 @@ module power_sequencer (
   always_comb begin
     state_next = state_q;
     case (state_q)
+      // The request stays low for OFF_CYCLES and until power good is seen low, so
+      // the regulator sees it fall and POWER_UP never takes a power good from
+      // before the fall.
       OFF: begin
-        if (group_on_q) begin
+        if (group_on_q & timer_done & ~power_good) begin
           state_next = POWER_UP;
         end
       end

@@ -12,6 +12,7 @@ module cru_top_tb;
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam int DECISION_LATENCY = 4;      // accept edge to allocator edge
   localparam int FENCE_TO_ALLOCATOR = 6;    // fence edge to the first allocator edge that sees the group at 7
+  localparam int POWER_WRITE_ANSWER = 16;   // landing of a top register write to the edge that sees its response (RTL)
   localparam int RING_TO_TILE0 = 3;         // ring edges from the host port's take to tile 0's request
 
   // DESIGN PORTS
@@ -125,6 +126,7 @@ module cru_top_tb;
   bit expect_fence = 0;
   int fence_edge = NEVER;
   int clamp_edge = NEVER;
+  int off_edge = NEVER;
   int release_edge = NEVER;
   int group_dead_from = 0;          // allocator edge from which no decision may name the group
   int group_named_after_clamp = 0;
@@ -626,6 +628,7 @@ module cru_top_tb;
       G_FENCED, G_CLAMPED: begin
         if (!pwr_sw_req) begin
           group_state = G_OFF;
+          off_edge = e;
           clear_pending(GROUP_FIRST, PORTS - 1);
         end
       end
@@ -864,7 +867,10 @@ module cru_top_tb;
   end
 
   // SUPPLY REGULATOR
+  // Power good rises some cycles after the request and falls after it, and
+  // stays low until the request rises again.
   bit supply_fault = 0;
+  real supply_fall_cycles = 12.7;
 
   always @(posedge pwr_sw_req) begin
     #(37.3 * core_period);
@@ -872,8 +878,29 @@ module cru_top_tb;
   end
 
   always @(negedge pwr_sw_req) begin
-    #(12.7 * core_period);
+    #(supply_fall_cycles * core_period);
     if (!pwr_sw_req) pwr_sw_good = 0;
+  end
+
+  // SUPPLY HANDSHAKE
+  // The request stays low for at least 16 core cycles, and rises only once
+  // power good has been low for the synchronizer's two stages. scan_mode
+  // forces the request and is left out.
+  realtime request_fall_time = 0.0;
+  realtime good_fall_time = 0.0;
+  realtime scan_mode_fall_time = -1.0;
+
+  always @(negedge pwr_sw_req) request_fall_time = $realtime;
+  always @(negedge pwr_sw_good) good_fall_time = $realtime;
+  always @(negedge scan_mode) scan_mode_fall_time = $realtime;
+
+  always @(posedge pwr_sw_req) begin
+    if (!scan_mode && core_started) begin
+      if (scan_mode_fall_time < request_fall_time && $realtime - request_fall_time < 16.0 * core_period - 0.001)
+        fail($sformatf("pwr_sw_req low for %0.1f ns, the least is 16 core cycles", $realtime - request_fall_time));
+      if (pwr_sw_good !== 1'b0 || $realtime - good_fall_time < 2.0 * core_period)
+        fail("pwr_sw_req rose before power good was seen low");
+    end
   end
 
   // HOST PORT MONITOR
@@ -1132,6 +1159,7 @@ module cru_top_tb;
     expect_fence = 0;
     fence_edge = NEVER;
     clamp_edge = NEVER;
+    off_edge = NEVER;
     release_edge = NEVER;
     group_dead_from = 0;
     group_named_after_clamp = 0;
@@ -1142,6 +1170,7 @@ module cru_top_tb;
     clear_status_first = 0;
     scan_mode_req = 0;
     supply_fault = 0;
+    supply_fall_cycles = 12.7;
     group_bypass_expect = 1;
     abort_expect = 0;
     top_pwr_ctrl = 0;
@@ -1222,11 +1251,11 @@ module cru_top_tb;
       fail("switched group never left reset after power-up");
       return;
     end
-    // synchronizer 2, POWER_UP 1, SETTLE, CLOCK 16, UNCLAMP 1 and RELEASE 16, then the fence
+    // synchronizer 2, POWER_UP 1, SETTLE, CLOCK 32, UNCLAMP 1 and RELEASE 16, then the fence
     // lifts in JOIN and req_ready rises
-    if (release_edge - good_edge < settle + 31 || release_edge - good_edge > settle + 40)
+    if (release_edge - good_edge < settle + 47 || release_edge - good_edge > settle + 56)
       fail($sformatf("group req_ready rose %0d edges after power good, expected about %0d", release_edge - good_edge,
-                     settle + 35));
+                     settle + 51));
     waited = 0;
     do begin
       read_reg(8, 1, status, error);
@@ -1420,6 +1449,58 @@ module cru_top_tb;
       if (fence_edge + FENCE_TO_ALLOCATOR > clamp_edge) fail("group values not at 7 at the allocator before the clamps");
     end
     core_cycles(200);
+  endtask
+
+  // group_on is written 1 while the group powers down, with a board that drops
+  // power good in the cycle after the request falls. Each round writes it one
+  // cycle later than the round before, from the end of STOP into OFF, and the
+  // group must come up again without a loss. A write cannot land earlier in
+  // the power-down, since the master switches to bypass only while idle.
+  task automatic run_power_rewrite();
+    int late = 0;
+    start();
+    supply_fall_cycles = 0.6;
+    write_reg(8, 3, 8);
+    power_up(10);
+    for (int round = 0; round < 16; round++) begin
+      int answer_edge;
+      int waited = 0;
+      bit [31:0] status;
+      bit error;
+      power_down();
+      core_cycles(round);
+      write_reg(8, 0, 1);
+      answer_edge = core_edge;
+      while (group_state != G_OFF && waited < 200) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (group_state != G_OFF) begin
+        fail($sformatf("round %0d: group not off after a power-down (state %s)", round, group_state.name()));
+        return;
+      end
+      if (answer_edge - POWER_WRITE_ANSWER >= off_edge - 8 && answer_edge - POWER_WRITE_ANSWER < off_edge) late++;
+      expect_fence = 0;
+      group_state = G_WAKING;
+      waited = 0;
+      while (group_state == G_WAKING && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (group_state != G_LIVE) begin
+        fail($sformatf("round %0d: group not up again after group_on was written during the power-down", round));
+        return;
+      end
+      waited = 0;
+      do begin
+        read_reg(8, 1, status, error);
+        waited++;
+      end while (status[3:0] != 7 && waited < 40);
+      if (status[7:0] !== 8'h17) fail($sformatf("round %0d: PWR_STATUS %h after the power-up, expected 17", round, status));
+      expect_reg(8, 0, 32'h1, "PWR_CTRL after a power-up asked for during a power-down");
+      group_bypass_expect = 0;
+    end
+    if (late < 4) fail($sformatf("only %0d writes of group_on landed in ISOLATE or STOP", late));
   endtask
 
   task automatic run_power_lost();
@@ -1945,6 +2026,7 @@ module cru_top_tb;
             "group_off": run_group_off();
             "power_down_busy": run_power_down_busy();
             "power_lost": run_power_lost();
+            "power_rewrite": run_power_rewrite();
             "core_reset": run_core_reset();
             "ring_reset": run_ring_reset();
             "host_errors": run_host_errors();
