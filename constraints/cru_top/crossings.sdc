@@ -48,7 +48,11 @@ set_false_path -hold -from $held_response -to $response_registers
 # The switched tiles' ring scan chain passes the group's scan clamps, whose enable is a core_clk register. It
 # shifts only in shift mode, where scan_mode holds the clamps open, and in the functional modes scan_en leaves
 # these scan inputs unselected. These paths are bounded to one core period, without a hold check.
+# The tiles' scan inputs are named as pins that the paths pass, so that the same lines serve the tiles' views
+# and their netlists.
 set group_scan_clamp [get_cells {u_power_sequencer.clamp_q_channel$*}]
-set group_ring_scan [concat [get_pins {u_tile5/scan_in[2] u_tile6/scan_in[2] u_tile7/scan_in[2]}] [get_ports {scan_out[17]}]]
-set_max_delay 1000 -ignore_clock_latency -from $group_scan_clamp -to $group_ring_scan
-set_false_path -hold -from $group_scan_clamp -to $group_ring_scan
+set group_scan_inputs [get_pins {u_tile5/scan_in[2] u_tile6/scan_in[2] u_tile7/scan_in[2]}]
+set_max_delay 1000 -ignore_clock_latency -from $group_scan_clamp -through $group_scan_inputs
+set_false_path -hold -from $group_scan_clamp -through $group_scan_inputs
+set_max_delay 1000 -ignore_clock_latency -from $group_scan_clamp -to [get_ports {scan_out[17]}]
+set_false_path -hold -from $group_scan_clamp -to [get_ports {scan_out[17]}]
