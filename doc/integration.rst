@@ -193,7 +193,7 @@ The capture rule for at-speed patterns (launch off capture) is:
 
 ``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
 
-Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from the clean-checkout run of release 1.1 (commit e12f38b).
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from ``make handoff`` on the build of release 1.4 (commit 3ac53fd).
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +219,20 @@ Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so 
    * - top ``crossings.sdc`` lines 28 and 29
      - ``ring_rst_n`` into ``core_clk``
      - 1 register
-   * - top ``crossings.sdc`` lines 38 and 39
-     - sequencer's acknowledge, read data, bypass, clamp, clock enable and release into ``ring_clk``
-     - 260 registers and 1 port (``scan_out[17]``, which the clamp enable reaches through the clamp of the switched ring chain's scan output)
+   * - top ``crossings.sdc`` lines 37 and 38
+     - sequencer's acknowledge, bypass request and force, clock enable and release into the first stages of their ``ring_clk`` synchronizers
+     - 5 registers
+   * - top ``crossings.sdc`` lines 45 and 46
+     - sequencer's read data and error into the ring master's response registers
+     - 33 registers
+   * - top ``crossings.sdc`` lines 55 and 56
+     - the group's scan clamp enable through the scan inputs of tiles 5 to 7
+     - 3 registers (the first flop of the switched ring chain in each tile)
+   * - top ``crossings.sdc`` lines 57 and 58
+     - the group's scan clamp enable to ``scan_out[17]``
+     - 1 port
 
-Some registers are reached by more than one exception, so the list holds 6,075 registers and 2 ports in all. Of the registers, 3,048 are reached in ``func`` alone: those of tiles 4 to 7 and the ring master's receive registers behind tile 7's clamps. ``func_swoff`` stops the group's clocks and holds its clamps, and in ``shift`` the timer leaves the registers behind the group's clock gates unclocked, because their test enable is held at 1.
+Some registers are reached by more than one exception, so the list holds 5,949 registers and 2 ports in all. Of the registers, 2,922 are reached in ``func`` alone: those of tiles 4 to 7. The group's ring clamps switch on ``ring_clk``, so no exception reaches the ring master's receive registers. ``func_swoff`` stops the group's clocks and holds its clamps, and in ``shift`` the timer leaves the registers behind the group's clock gates unclocked, because their test enable is held at 1.
 
 Scan
 ----

@@ -1,7 +1,7 @@
 Interface of the credit, retry and congestion unit
 ==================================================
 
-The unit is seen at two levels. ``cru_top`` is the block that chip integration places, and ``cru_tile`` is the hardened partition that ``cru_top`` holds eight times. Tile ``k`` serves global ports ``8k`` to ``8k+7``. This document gives every port, register and rule that a testbench needs, as they stand in release 1.2. Where a rule changed from release 1.1, the text says so. Port-indexed buses are packed with port 0 in the least significant field, and a field of ``W`` bits for port ``p`` is ``bus[p*W +: W]``. Per-candidate fields are packed by port and then by candidate, so candidate ``c`` of port ``p`` is at index ``p*CANDIDATES + c``.
+The unit is seen at two levels. ``cru_top`` is the block that chip integration places, and ``cru_tile`` is the hardened partition that ``cru_top`` holds eight times. Tile ``k`` serves global ports ``8k`` to ``8k+7``. This document gives every port, register and rule that a testbench needs, as they stand in release 1.4. Port-indexed buses are packed with port 0 in the least significant field, and a field of ``W`` bits for port ``p`` is ``bus[p*W +: W]``. Per-candidate fields are packed by port and then by candidate, so candidate ``c`` of port ``p`` is at index ``p*CANDIDATES + c``.
 
 ``CANDIDATES`` is set in ``cru_pkg`` and is 6.
 

@@ -5,7 +5,7 @@ The unit keeps link credits and link-level retry state for the 64 ports of the s
 
 Ports, registers and the cycle rules that a testbench checks are given in *Interface of the credit, retry and congestion unit*, which is binding, and this document does not repeat them.
 
-This document describes release 1.3. Release 1.2 changed one rule of release 1.1, so that a port with an error flag set reports congestion 7 as a disabled port does. The change is made as an ECO on the layout of release 1.1 and adds no register, port or flop, so the pins, both outlines and the scan chains below are those of release 1.1. Release 1.3 keeps the function and the netlist's logic of release 1.2 and adds spare cells to both levels' layouts for metal-only fixes (section Spare cells).
+This document describes release 1.4. Release 1.2 changed one rule of release 1.1, so that a port with an error flag set reports congestion 7 as a disabled port does. The change is made as an ECO on the layout of release 1.1 and adds no register, port or flop, so the pins, both outlines and the scan chains below are those of release 1.1. Release 1.3 keeps the function and the netlist's logic of release 1.2 and adds spare cells to both levels' layouts for metal-only fixes (section Spare cells). Release 1.4 keeps release 1.3's tile. Its top holds the power handshake with the board, clamps the group's ring outputs on ``ring_clk`` and lengthens ``CLOCK`` (section Power sequencing), and is laid out again with the same flow.
 
 Tile
 ----
