@@ -108,7 +108,7 @@ Severity A blocks a requirement or sign-off. Severity B costs a redesign later.
    * - 19
      - The joint reset is seen through synchronizers. A core reset that starts within 2 to 3 core cycles after a ring reset ends still looks joint and resets the power state, and a core reset shorter than a ring period can pass unseen on the ring side.
      - B
-     - The interface specification now requires a joint reset of at least 12 ns and at least 4 core cycles between a reset of one domain and the end of the other's. The ring master's bypass has no reset and follows the sequencer, because a ring reset 4 ns after a core reset looked joint to it and bypassed the powered group.
+     - The interface specification requires a joint reset of at least 3 ``ring_clk`` cycles and 4 ``core_clk`` cycles, and at least 4 core cycles between a reset of one domain and the end of the other's. The ring master's bypass has no reset and follows the sequencer, because a ring reset 4 ns after a core reset looked joint to it and bypassed the powered group.
      - Top bench ``reset_minimum``: a joint reset of exactly three ring cycles, and a reset of each domain alone exactly 4 ns after the other's ends, each followed by an access in its first cycle.
    * - 20
      - With a 400 ps input budget, ``core_rst_n`` must reach every core register across the die within the rest of one cycle, which an estimate from the plan's wire delays puts at its limit.
