@@ -180,7 +180,7 @@ ECO 1 makes a port with an error flag set report congestion 7, and it changes th
    * - 30
      - The sequencer's clamp enable switches the clamps of the group's ring outputs at a ``core_clk`` edge. A loss within the clamp net's skew of the ``ring_clk`` edge that takes a response's last beat gives the master a normal response with wrong data, or two responses, or none. The same holds for a beat that tile 6 passes to tile 7. The crossing constraints bounded every path from the clamp enables into ``ring_clk``, and the crossing waiver called them qualified.
      - A
-     - The group's ring outputs are clamped from the ring master's own bypass register, on ``ring_clk``. The crossing exceptions and waivers name their end points, with a reason for each group.
+     - The group's ring outputs are clamped from a copy of the ring master's bypass register, on ``ring_clk``. The crossing exceptions and waivers name their end points, with a reason for each group.
      - Sign-off's crossing check with the listed crossings only: on release 1.3's top it reports 123 crossings from the clamp enable into the master's receive registers and the ring inputs of tiles 5 to 7, and on release 1.4's top none (``runs/release-1.4.rst``).
    * - 31
      - ``CLOCK`` lasts 16 cycles, but the group's first gated ring edge comes 8 to 16 ns after it starts, so the ring flops see one or two edges in reset before ``UNCLAMP``. When the ring enable synchronizer resolves late, a tile's core side leaves reset at the edge at which its request synchronizer still shows a ring node's power-up request, and can carry out a write of random fields.

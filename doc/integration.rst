@@ -178,7 +178,7 @@ The only timing exceptions are the crossings between the two unrelated clocks an
      - 1.0 ns
      - The board's power handshake has no clock. Hold is not checked at an asynchronous input or an unclocked output.
 
-The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live. The group's ring clamps take their enable from the ring master's bypass register, so they are ordinary ``ring_clk`` paths.
+The clamp and fence enables and the switched group's core reset are ordinary ``core_clk`` paths, because they switch while the group's outputs are live. The group's ring clamps take their enable from a copy of the ring master's bypass register, so they are ordinary ``ring_clk`` paths.
 
 ATPG masking
 ------------

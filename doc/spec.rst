@@ -406,7 +406,7 @@ Domains
      - VDD_SW, VSS
      - Tiles 4 to 7
 
-The UPF states both domains, the supply states (VDD on, VDD_SW on or off), and the isolation of every ``PD_SW`` output in the parent, clamped to 0 except ``cong_out`` to 1 (the value 7), active high, under the sequencer's clamp and fence enables and, for the ring outputs, the ring master's bypass (``ring_clamp``). The clamps are written in the RTL, and the UPF names them as that isolation so that the checks find every output covered. The switch is the board's regulator, so the design has no switch cells. Both domains run at the same voltage and need no level shifters, and no state is retained. Inputs of a switched tile need no isolation, because the receiving gates have no supply while it is off.
+The UPF states both domains, the supply states (VDD on, VDD_SW on or off), and the isolation of every ``PD_SW`` output in the parent, clamped to 0 except ``cong_out`` to 1 (the value 7), active high, under the sequencer's clamp and fence enables and, for the ring outputs, a copy of the ring master's bypass register (``ring_clamp``). The clamps are written in the RTL, and the UPF names them as that isolation so that the checks find every output covered. The switch is the board's regulator, so the design has no switch cells. Both domains run at the same voltage and need no level shifters, and no state is retained. Inputs of a switched tile need no isolation, because the receiving gates have no supply while it is off.
 
 Power sequencing
 ~~~~~~~~~~~~~~~~
@@ -612,7 +612,7 @@ The fence forces the group's values to 7 at the collect register and holds the g
 Loss of VDD_SW without a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If power good falls in any state from ``SETTLE`` to ``BYPASS``, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding tile command in the ring with one error response unless its response has already arrived, and discards the old packet by its tag if it returns. Every command gets exactly one response. The group's ring outputs are clamped from the master's own bypass register, on ``ring_clk``, so no ring register of the master or of the group's nodes takes a beat that a clamp cuts between its edges. The ring clamps therefore assert up to 4 ``ring_clk`` cycles after the others.
+If power good falls in any state from ``SETTLE`` to ``BYPASS``, the sequencer goes to ``ISOLATE`` at the first edge after the synchronizer shows the loss. Clamps and fence assert at that edge, bypass is forced at once, and ``lost`` is set. The forced bypass overrides the rule that bypass switches between packets. The ring master discards any partial packet, answers the outstanding tile command in the ring with one error response unless its response has already arrived, and discards the old packet by its tag if it returns. Every command gets exactly one response. The group's ring outputs are clamped from a copy of the master's bypass register, which loads with it on ``ring_clk``, so no ring register of the master or of the group's nodes takes a beat that a clamp cuts between its edges. The ring clamps therefore assert up to 4 ``ring_clk`` cycles after the others.
 
 The board must keep VDD_SW in range until the clamps hold every output. The warning time follows from the synchronizer:
 
@@ -633,7 +633,7 @@ The board must keep VDD_SW in range until the clamps hold every output. The warn
      - 0.5 ns
    * - Total at 1.0 GHz
      - 4.5 ns
-   * - Ring clamps: the forced bypass through the ring master's synchronizer, with a metastable first stage, and its bypass register
+   * - Ring clamps: the forced bypass through the ring master's synchronizer, with a metastable first stage, and the copy of its bypass register that drives the ring clamps
      - 4 ``ring_clk`` cycles more (16 ns)
    * - Ring clamps, total at the rated clocks
      - 20.5 ns

@@ -70,7 +70,7 @@ set_isolation iso_channel -domain PD_SW -elements $channel \
     -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent \
     -isolation_signal u_power_sequencer/clamp_channel -isolation_sense high
 
-# The ring outputs are clamped on ring_clk from the ring master's bypass (ring_clamp in cru_top).
+# The ring outputs are clamped on ring_clk from a copy of the ring master's bypass register (ring_clamp in cru_top).
 set_isolation iso_ring -domain PD_SW -elements $ring \
     -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS -location parent \
     -isolation_signal ring_clamp -isolation_sense high

@@ -98,6 +98,7 @@ module cru_top
   logic        bypass_request;
   logic        bypass_force;
   logic        bypass_state;
+  logic        group_clamp;
   logic        access_request;
   logic        access_write;
   logic [7:0]  access_addr;
@@ -164,6 +165,7 @@ module cru_top
     .bypass_request (bypass_request),
     .bypass_force   (bypass_force),
     .bypass_state   (bypass_state),
+    .group_clamp    (group_clamp),
     .access_request (access_request),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -174,12 +176,12 @@ module cru_top
   );
 
   // RING CLAMPS
-  // The group's ring outputs are clamped from the master's own bypass, on
-  // ring_clk, not from the sequencer's clamp enable. A clamp that switched
+  // The group's ring outputs are clamped from the master's copy of its own
+  // bypass, on ring_clk, not from the sequencer's clamp enable. A clamp that switched
   // between ring edges could cut a beat that a ring register still takes.
   logic ring_clamp;
 
-  assign ring_clamp = bypass_state & ~scan_mode;
+  assign ring_clamp = group_clamp & ~scan_mode;
 
   // SWITCHED GROUP CLOCKS AND RESETS
   // The ring enable synchronizer is never reset, so a ring reset alone keeps

@@ -32,6 +32,7 @@ module ring_master
   input  logic                 bypass_request,    // asynchronous
   input  logic                 bypass_force,      // asynchronous
   output logic                 bypass_state,
+  output logic                 group_clamp,       // clamp of the group's ring outputs
 
   // TOP REGISTER ACCESS
   output logic                 access_request,
@@ -141,8 +142,13 @@ module ring_master
     end
   end
 
+  // The group's ring clamps take a copy of the bypass register, which the
+  // layout keeps beside them rather than beside the receive logic.
+  logic group_clamp_q;
+
   always_ff @(posedge clk) begin
     bypass_q <= bypass_next;
+    group_clamp_q <= bypass_next;
   end
 
   // STALE PACKET IN TILES 0 TO 3
@@ -326,5 +332,6 @@ module ring_master
   assign rsp_data = rsp_data_q;
   assign rsp_error = rsp_error_q;
   assign bypass_state = bypass_q;
+  assign group_clamp = group_clamp_q;
 
 endmodule
