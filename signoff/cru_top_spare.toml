@@ -19,12 +19,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_g*"]
 reason = "the spare groups and their tie cells are new, and each group's flop is a new register with its clock tied low"
 
-# 71 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
-# 142 tie nets and one neighbour a group.
+# 61 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
+# 122 tie nets and one neighbour a group.
 [[goal]]
 figure = "cells_added"
-min = 923
-max = 923
+min = 793
+max = 793
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 213
+max = 183
 
 # HARDENED TILE
 # The views are the spare tile's, each written with one corner loaded, and its own sign-off run must pass.
