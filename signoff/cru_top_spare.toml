@@ -19,12 +19,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_g*"]
 reason = "the spare groups and their tie cells are new, and each group's flop is a new register with its clock tied low"
 
-# 61 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
-# 122 tie nets and one neighbour a group.
+# 62 groups of 11 spare cells and two tie cells, the most that the 3% share allows. The nets routed again are the
+# 124 tie nets and one neighbour a group.
 [[goal]]
 figure = "cells_added"
-min = 793
-max = 793
+min = 806
+max = 806
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 183
+max = 186
 
 # HARDENED TILE
 # The views are the spare tile's, each written with one corner loaded, and its own sign-off run must pass.

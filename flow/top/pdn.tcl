@@ -28,6 +28,11 @@ add_pdn_stripe -grid top -layer M1 -width $flow(rail_width) -followpins
 add_pdn_stripe -grid top -layer M2 -width $flow(rail_width) -followpins
 add_pdn_stripe -grid top -layer M7 -width $flow(m7_width) -spacing $flow(m7_spacing) \
   -pitch $flow(m7_pitch) -offset $flow(m7_offset)
+# The west margin's pair of the regular pitch lies 7 um from the margin's row
+# ends beside the tiles, where the port and hold buffers of the west links
+# draw most. A pair of its own stands at those row ends.
+add_pdn_stripe -grid top -layer M7 -width $flow(m7_width) -spacing $flow(m7_spacing) \
+  -pitch $flow(m7_pitch) -offset $flow(m7_west_offset) -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width $flow(m8_width) -spacing $flow(m8_spacing) \
   -pitch $flow(m8_pitch) -offset $flow(m8_offset)
 add_pdn_stripe -grid top -layer M8 -width $flow(m8_margin_width) -spacing $flow(m8_margin_spacing) \

@@ -48,6 +48,7 @@ set flow(m7_pitch) 10.8
 # 2.0 um the VSS strap at the east edge of column 0 lay over the tile's halo,
 # and a large clock buffer there dropped VSS by 13.1 mV (2.07%).
 set flow(m7_offset) 3.4
+set flow(m7_west_offset) 10.0
 set flow(m8_width) 2.0
 set flow(m8_spacing) 1.0
 set flow(m8_pitch) 10.0
