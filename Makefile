@@ -202,7 +202,7 @@ ir-cases: | $(CHECK_BUILD)
 	@echo "ir_cases: the whole inputs passed, the cut voltage file, zero load and cut switched-off report failed as they must"
 
 # HAND-OFF
-# make handoff writes and checks the views of the delivered design, release 1.3's (eco/spare.mk), eco1-handoff
+# make handoff writes and checks the views of the delivered design (eco/spare.mk), eco1-handoff
 # those of release 1.2, and handoff-views those of whatever build folders it is given, release 1.1's by default.
 # Every view of both levels comes from the final databases into each level's hand-off folder. Each level's
 # abstract is read back against its DEF, and every timing view must read in the timer with an arc at every

@@ -17,6 +17,11 @@ Release 1.3
 
 Release 1.3 adds spare cells to both levels for metal-only fixes after tapeout. The function, the pins, both outlines, the scan chains and every placed cell of release 1.2 are unchanged, and the tile's abstract is unchanged. Its timing views move by at most 1.5 ps in any table entry at any corner, the most in the setup and hold constraints of ``ack_seq[48]``, whose input net the router took round a new tie net (``runs/spare.rst``). The spares are in the netlists, DEFs and GDS of both levels, and ``make handoff`` writes a list of them beside each level's views.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the top alone. The board must keep a four-phase handshake with the sequencer: after ``pwr_sw_req`` falls it drops ``pwr_sw_good`` and holds it low until the request rises again, and the request stays low for at least 16 core cycles and until the sequencer has seen power good low (section Sequencing). Power-up takes 16 core cycles longer, because ``CLOCK`` lasts 32 cycles. The group's ring outputs are clamped from a copy of the ring master's bypass register, so on a loss the ring clamps follow the other clamps by up to 4 ``ring_clk`` cycles. The tile is release 1.3's. The top is laid out again with the same floorplan, pins and outline, and its power grid gains an M7 pair at the west margin's row ends. Its netlist, timing views, parasitics and GDS are new, and its ring scan chain 8 holds one flop more (405), the clamps' copy of the bypass register.
+
 Spare cells
 -----------
 
@@ -36,12 +41,12 @@ A group holds two INVxp33, a BUFx2, two NAND2xp33, two NOR2xp33, an AOI22xp33, a
      - 5 x 4 grid over the core, one group at each port's credit, retry and quantizer registers, one in each port's selector and one more for reach
      - 19.1 um
    * - ``cru_top``
-     - 64
-     - 832, 2.98% of the top's 27,962
+     - 62
+     - 806, 2.98% of the top's 27,006
      - margins, channels, strip and top-logic slot, on VDD rows, first within reach of every register and gate
-     - 65.6 um (a buffer in the east margin), with every register and gate within 20 um
+     - 75.3 um (a buffer), with every register and gate within 20 um
 
-The top's groups stay out of the tiles' halos, the switched rectangle, the column gap's clock region and two rows around every isolation clamp. At the top 1,421 buffers and inverters lie over 20 um from a group, because reaching every top cell within 20 um would take more groups than the 3% share allows (specification, section Spare cells).
+The top's groups stay out of the tiles' halos, the switched rectangle, the column gap's clock region and two rows around every isolation clamp. At the top 1,916 buffers and inverters lie over 20 um from a group, because reaching every top cell within 20 um would take more groups than the 3% share allows (specification, section Spare cells).
 
 The lists ``cru_tile_spares.txt`` and ``cru_top_spares.txt`` in the hand-off folders give each cell's group, name, cell, kind, supply, place and tie nets, and each group's centre and bounding box. A metal-only fix finds a spare there or by query in the database (``spare_g*_nand2_*``, for example), takes the cell's inputs off the tie net by removing their vias and wires to it, wires the inputs and output to the nets of the fix, and routes only those nets. A spare cell that serves a fix should be renamed, so that the list and the floorplan check's ``spare/groups`` item no longer count it as free. To use the flop, move its ``CLK`` to the nearest leaf of the right clock tree and its ``SE`` and ``SI`` to the scan path if it must be scanned, and balance the leaf again.
 
@@ -193,7 +198,7 @@ The capture rule for at-speed patterns (launch off capture) is:
 
 ``make handoff`` writes the list with ``scripts/capture_mask.py``. The timer reads both final netlists with the tile's netlist in all eight copies, the top's SDC of each mode, and the tile's ``crossings.sdc`` inside each copy. For every ``set_max_delay``, ``set_false_path``, ``set_min_delay`` and ``set_multicycle_path`` it lists the endpoint of every path that the exception names. Each line of the list gives the hierarchical instance at the top (or the port), its cell, the exceptions it comes from as file and line, and the modes in which the path exists. The script fails, and writes no list, when an exception's objects do not exist, when it reaches no path in any mode, when an exception command in either level's constraints is never read, or when the timer warns while it reads the constraints.
 
-Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from ``make handoff`` on the build of release 1.4 (commit 3ac53fd).
+Each ``set_max_delay`` and its ``set_false_path -hold`` name the same paths, so the table counts each pair once. The figures are from ``make handoff`` on the clean-checkout build of release 1.4 (commit 36e3247).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,7 @@ The top has 18 chains, each within one power domain and one clock, with its own 
      - ``PD_AON``
      - ``ring_clk``
      - Ring chains of tiles 0 to 3, then the top's ring flops
-     - 404
+     - 405
      - ``scan_in[8]``, ``scan_out[8]``
    * - 9 to 16
      - ``PD_SW``
@@ -276,7 +281,7 @@ The top has 18 chains, each within one power domain and one clock, with its own 
 Clocks and resets
 -----------------
 
-Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The ECO also delays a tile by a BUFx2 at its clock pin while the port links into it keep less than 42 ps of setup through its view, because the view reads those links about 20 ps more favourably than timing through the tile's cells; this clocks tiles 6 and 7 one buffer later than the other tiles. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the clean-checkout run of release 1.1 (``runs/closure.rst``, commit e12f38b).
+Port budgets count from the mean clock arrival at the top's registers, as in the specification. The top's tree lines the tiles' registers up with its own: each tile clock pin and each leaf group of top registers gets delay buffers until every group's arrival at SS, a tile's counted to its registers through the tile view's ``max_clock_tree_path``, is within about 10 ps of the latest, and the ECO at SS delays any tile that lands more than 10 ps early on the extracted wires. The ECO also delays a tile by a BUFx2 at its clock pin while the port links into it keep less than 42 ps of setup through its view, because the view reads those links about 20 ps more favourably than timing through the tile's cells; this clocks tiles 5, 6 and 7 one buffer later than the other tiles. The chip's clock tree must allow for these arrivals at the ports. The figures are from the top's sign-off run in the clean-checkout run of release 1.4 (``runs/release-1.4.rst``, commit 36e3247).
 
 .. list-table::
    :header-rows: 1
@@ -287,28 +292,28 @@ Port budgets count from the mean clock arrival at the top's registers, as in the
      - Port skew (latest or earliest register from the mean)
    * - ``core_clk``
      - SS
-     - 376 ps
-     - 25 ps
+     - 357 ps
+     - 19 ps
    * - ``core_clk``
      - TT
-     - 283 ps
-     - 15 ps
+     - 272 ps
+     - 16 ps
    * - ``core_clk``
      - FF
-     - 231 ps
-     - 12 ps
+     - 224 ps
+     - 14 ps
    * - ``ring_clk``
      - SS
-     - 276 ps
-     - 2 ps
+     - 274 ps
+     - 25 ps
    * - ``ring_clk``
      - TT
-     - 209 ps
-     - 2 ps
+     - 207 ps
+     - 21 ps
    * - ``ring_clk``
      - FF
-     - 170 ps
-     - 3 ps
+     - 168 ps
+     - 19 ps
 
 The skew over all the top's clock pins is 36 ps at SS and the worst clock slew 30 ps at TT. Inside the tile the registers are clocked 156 ps (SS), 117 ps (TT) and 95 ps (FF) after its ``core_clk`` pin on average.
 
@@ -384,14 +389,14 @@ The sequencer steps the group through power-up and power-down on ``core_clk`` (i
 
 The board turns VDD_SW on after ``pwr_sw_req`` rises and raises ``pwr_sw_good`` once the rail is in range. It may turn VDD_SW off once ``pwr_sw_req`` has fallen, when the group is clamped, in reset and without clocks, and it must then drop ``pwr_sw_good`` and hold it low until the request rises again. The request stays low for at least 16 core cycles and until the sequencer has seen power good low (interface specification, Switched group and power sequencing). While ``scan_mode`` is 1 the request is held at 1 and the clamps are released.
 
-If ``pwr_sw_good`` falls in any state from ``SETTLE`` to ``BYPASS``, the clamps, the fence and the ring bypass assert at most 4 core cycles later, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns that this takes at 1.0 GHz in section Loss of VDD_SW without a request.
+If ``pwr_sw_good`` falls in any state from ``SETTLE`` to ``BYPASS``, the clamps, the fence and the forced ring bypass assert at most 4 core cycles later, the ring clamps at most 4 ``ring_clk`` cycles after those, and ``lost`` is set. The board must keep VDD_SW in range for at least 100 ns after such a fall, so that the clamps hold every output before the group's outputs fail. The specification derives the 4.5 ns and 20.5 ns that this takes at the rated clocks in section Loss of VDD_SW without a request.
 
 IR drop
 ~~~~~~~
 
 The specification's limit is a static drop of 3% on each rail at 1.25 times full-load power, and VDD must also meet it with VDD_SW off. Sign-off solves each level's grid at full load, with the tile's grid hanging from the top's, so the two drops add. Static drop is linear in the load current, so ``make spare-ir-budget`` (``make ir-budget`` for release 1.1) sums the levels and multiplies the sum by 1.25. For VDD_SW the tile's VDD drop is added, because tiles 4 to 7 are the same tile on VDD_SW. VDD with VDD_SW off comes from the top's own solve (``make top-ir-switched-off``), in which tiles 4 to 7 and the clock tree behind the group's clock gates draw nothing.
 
-The figures below are release 1.3's, from the spare levels' sign-off runs (``runs/spare.rst``). The spares moved them by at most 0.005%.
+The figures below are release 1.4's, from the spare levels' sign-off runs in the clean-checkout run of commit 36e3247 (``runs/release-1.4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +410,9 @@ The figures below are release 1.3's, from the spare levels' sign-off runs (``run
      - Result
    * - VDD
      - 0.376
-     - 1.706
-     - 2.082
-     - 2.603
+     - 1.674
+     - 2.050
+     - 2.562
      - 3.0
      - met
    * - VDD_SW
@@ -419,16 +424,16 @@ The figures below are release 1.3's, from the spare levels' sign-off runs (``run
      - met
    * - VDD with VDD_SW off
      - 0.376
-     - 1.641
-     - 2.017
-     - 2.521
+     - 1.621
+     - 1.997
+     - 2.496
      - 3.0
      - met
    * - VSS
      - 0.406
-     - 1.120
-     - 1.525
-     - 1.907
+     - 1.116
+     - 1.522
+     - 1.902
      - 3.0
      - met
 
@@ -442,16 +447,16 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make spare-ir-pictu
      - Worst point at 1.25 x full load
    * - ``ir_top_vdd.png``
      - VDD at the top
-     - 13.43 mV (2.13%) at the west margin's row ends near (11.4, 22.9) um, beside tile 5's port links
+     - 13.18 mV (2.09%) at a port buffer on the west edge near (0.8, 12.7) um
    * - ``ir_top_vdd_sw.png``
      - VDD_SW at the top
      - 11.48 mV (1.82%) at the supply pins of tile 4
    * - ``ir_top_vss.png``
      - VSS at the top
-     - 8.82 mV (1.40%) at the supply pins of tile 0
+     - 8.79 mV (1.40%) at the supply pins of tile 0
    * - ``ir_top_vdd_sw_off.png``
      - VDD at the top with VDD_SW off
-     - 12.92 mV (2.05%) at the same row ends near (11.4, 22.9) um
+     - 12.76 mV (2.03%) at a port buffer on the west edge near (0.9, 29.4) um
    * - ``ir_tile_vdd.png``, ``ir_tile_vss.png``
      - VDD and VSS in the tile
      - 2.96 mV (0.47%) at a clock buffer and 3.19 mV (0.51%) at the north edge near (21, 69) um
@@ -459,4 +464,4 @@ Maps of each rail at 1.25 times full load are in ``doc/`` (``make spare-ir-pictu
 Known limits of this release
 ----------------------------
 
-Both spare levels of release 1.3 give SIGNOFF PASS in all three modes, recorded and in the release run, as the levels of releases 1.1 and 1.2 did, and the project's own flat timing across the hierarchy passes in every mode at SS and FF. Flat timing's margins are thin: +3.9 ps of setup at SS in ``func`` on the east links into tile 6 and +6.1 ps from ``scan_in[11]`` into tile 5, so the chip's own flat timing of the top should expect the port links and scan inputs of tiles 4 to 7 to be its tightest paths. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +17.5 ps (``func_swoff``) and +18.7 ps (``func``) at worst in flat timing, and the top's worst hold in sign-off is +10.9 ps at FF, on the west links into tile 3. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. At the top 1,421 buffers and inverters lie more than 20 um from a spare group (section Spare cells). The other open items are listed in the README.
+Both spare levels of release 1.4 give SIGNOFF PASS in all three modes, recorded and in the release run, and the project's own flat timing across the hierarchy passes in every mode at SS and FF, with +19.0 ps of setup at SS in ``func`` at worst. Flat timing counts the input delays from the mean arrival of all of the die's registers, the tiles' included, while sign-off leaves the tiles out; a chip that budgets the ports against a different set of registers should time them again. Hold on the port links at FF is +11.8 ps (``func``) and +15.3 ps (``func_swoff``) at worst in flat timing, and the top's worst hold in sign-off is +9.5 ps at FF. The port links and scan inputs of tiles 4 to 7 and the reset into the top's decision register are the paths that moved most between layouts of the top. The top's timing views check both resets against both clocks, tighter than their crossing bounds, and the top's LEF carries the notch only as the absence of obstructions. At the top 1,916 buffers and inverters lie more than 20 um from a spare group (section Spare cells). The other open items are listed in the README.

@@ -328,7 +328,7 @@ The west margin is 12 um rather than the plan's 5 um. Every port that switches n
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 both levels carry spare cells, so that a fix found after the base layers are made needs new metal and via masks only. The spares are added to the routed databases of release 1.2 by a script that moves no other cell (``eco/spare.tcl``).
+Both levels carry spare cells, so that a fix found after the base layers are made needs new metal and via masks only. The spares are added to each level's routed database by a script that moves no other cell (``eco/spare.tcl``).
 
 A group holds 11 spare cells and the two tie cells that hold their inputs. The gates are the kit's smallest of their kind, which the flow's libraries hold but bar from synthesis and repair, because a group then fits the tile's utilization target of 52% and more groups find a free run of their width. A fix that has to drive a long net takes the buffer. The flop is the design's own scan flop. Every cell is RVT except the XOR, whose RVT views disagree between the SS and FF corners (the top bars that cell for the same reason).
 
@@ -385,7 +385,7 @@ Cells are named ``spare_g<N>_<kind>_<k>`` and ``spare_g<N>_tiehi`` / ``spare_g<N
 A group must lie within 20 um (Manhattan, from a logic cell's centre to the centre of the group's bounding box) of every logic cell of its level and sit on that cell's supply, and spare and tie cells together must make up 1 to 3% of the level's own placed instances (fill, decap, taps and the tiles left out).
 
 - Tile: a 5 x 4 grid on the core (21.4 x 17.6 um), one group beside each port's credit, retry and quantizer registers and one in each port's selector, and one more where the grid left a cell out of reach: 37 groups and 481 cells (1.67% of 28,781). The farthest logic cell lies 19.1 um from a group, and the tile's utilization rises from 51.2% to 51.8%.
-- Top: every top row is on VDD, so every group is too. The top's 27,962 cells spread thinly over the margins, the channels, the strip and the top-logic slot, and covering all of them within 20 um takes at least 75 groups (975 cells, 3.5%). The top therefore takes the 64 groups that 3% allows (832 cells, 2.98%), placed first within reach of every register and gate of the top logic, the sequencer, the ring master, the clamps and the collect and decision registers, and then where they reach the most buffers. Every register and gate of the top then lies within 20 um of a group, and the 1,421 cells beyond it are all buffers and inverters, most of them repair, hold and port buffers in the margins, the farthest 65.6 um away. No group stands within a tile's halo, in the switched rectangle, in the column gap's clock region or within two rows of an isolation clamp.
+- Top: every top row is on VDD, so every group is too. The top's 27,006 cells spread thinly over the margins, the channels, the strip and the top-logic slot, and covering all of them within 20 um takes more groups than the 3% share allows (at least 75 on release 1.3's layout of the top). The top therefore takes the 62 groups that 3% allows (806 cells, 2.98%), placed first within reach of every register and gate of the top logic, the sequencer, the ring master, the clamps and the collect and decision registers, and then where they reach the most buffers. Every register and gate of the top then lies within 20 um of a group, and the 1,916 cells beyond it are all buffers and inverters, most of them repair, hold and port buffers in the margins, the farthest 75.3 um away. No group stands within a tile's halo, in the switched rectangle, in the column gap's clock region or within two rows of an isolation clamp.
 
 Power
 -----
@@ -471,7 +471,7 @@ The top has 18 chains. Each core chain of a tile is a top chain of its own. The 
      - ``PD_AON``
      - ``ring_clk``
      - Ring chains of tiles 0 to 3, then the top's ring flops
-     - 404
+     - 405
    * - 9 to 16
      - ``PD_SW``
      - ``core_clk``
@@ -483,7 +483,7 @@ The top has 18 chains. Each core chain of a tile is a top chain of its own. The 
      - Ring chains of tiles 4 to 7, each through its clamp
      - 264
 
-The spare flops of release 1.3 are on no chain. Their scan enable, scan input and clock are tied low, so they never shift, and the chain counts above leave them out. The longest chain holds 1,614 flops, so a load takes 16.1 us at 100 MHz. Shift runs both clocks at 100 MHz. The static ``scan_mode`` input forces the sequencer's outputs to clamps and fence released, clocks enabled, resets released and the supply request held, so shifting never toggles the group's power controls. The group's clock gates take ``scan_en`` as test enable.
+The spare flops are on no chain. Their scan enable, scan input and clock are tied low, so they never shift, and the chain counts above leave them out. The longest chain holds 1,614 flops, so a load takes 16.1 us at 100 MHz. Shift runs both clocks at 100 MHz. The static ``scan_mode`` input forces the sequencer's outputs to clamps and fence released, clocks enabled, resets released and the supply request held, so shifting never toggles the group's power controls. The group's clock gates take ``scan_en`` as test enable.
 
 The capture registers of every timing exception above are listed in the integration notes for masking in at-speed pattern generation. A pattern that captures the response of an unconstrained path fails at a voltage set by a path that timing never closed, and sets a false Vmin. *Debugging and Preventing Abnormally High Vmin during Logic Scan Test Bring-up* (master's thesis, National Taiwan University, 2025) traces the outlier patterns of a high Vmin to exactly that (section 3.6, Debugging Attempt No.5: Unconstrained Paths), and prevents it by masking those capture flip-flops before patterns reach the tester (section 4.1, Pre-silicon Method). Its section 6.2 (Capturing Responses of Unconstrained Paths) notes that masks can be lost on the way to the pattern tool, so the list is kept with the constraints that it comes from.
 

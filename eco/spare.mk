@@ -18,7 +18,7 @@ spare-function-top: spare-source
 	$(SIGNOFF) run signoff/cru_top_spare.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_BUILD)/cru_top_spare-function
 
 # TILE SPARES
-# The script works on release 1.2's final tile database. Its result takes the place of the routed stage in a build
+# The script works on ECO 1's final tile database. Its result takes the place of the routed stage in a build
 # folder of its own, from which the release's final, GDS and hand-off recipes run unchanged.
 SPARE_TILE := build/spare/tile
 SPARE_THREADS := 4
@@ -106,7 +106,7 @@ spare-cases: spare-tile | $(CHECK_BUILD)
 
 # TILE AFTER THE SPARES
 # The release's recipes run on the spare build folder. Everything before the routed stage is the spare step's own,
-# so make is told not to remake it. The netlist is proved against ECO 1's patched RTL, which release 1.3 keeps.
+# so make is told not to remake it. The netlist is proved against ECO 1's patched RTL, which the delivered tile keeps.
 SPARE_TOP := build/spare/top
 SPARE_CHECK = $(CHECK_BUILD)/spare
 SPARE_VARS = TILE_BUILD=$(SPARE_TILE) TOP_BUILD=$(SPARE_TOP) TOP_TILE_HANDOFF=$(SPARE_TILE)/handoff \
@@ -226,8 +226,8 @@ spare-handoff: spare-top
 
 # IR MAPS OF THE SPARE LEVELS
 # Drawn from the spare levels' sign-off runs and the switched-off solve on the spare build, then copied to doc/.
-SPARE_IR_RUN_TOP := release 1.3 top sign-off run (cru_top_spare)
-SPARE_IR_RUN_TILE := release 1.3 tile sign-off run (cru_tile_spare)
+SPARE_IR_RUN_TOP := release 1.4 top sign-off run (cru_top_spare)
+SPARE_IR_RUN_TILE := release 1.4 tile sign-off run (cru_tile_spare)
 
 .PHONY: spare-ir-maps spare-ir-pictures
 

@@ -226,3 +226,36 @@ Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) w
      - 0
      - 3,866.7 tile
      - ``spare.rst``
+   * - first layout of release 1.4
+     - 3ac53fd
+     - top
+     - the top laid out again from the corrected RTL, clean-checkout sign-off stopped after the top's IR: FAIL on IR drop and one port buffer, flat setup -29.8 ps
+     - +4.7 top
+     - 0
+     - +10.3 top (FF)
+     - 0
+     - 0
+     -
+     - ``release-1.4.rst``
+   * - ring clamps on a copy of the bypass register
+     - 9cdc0ae
+     - top
+     - the top laid out again, clean-checkout sign-off stopped after the top's IR: FAIL on IR drop (1.858%), flat setup -10.9 ps
+     - +21.3 top
+     - 0
+     - +6.9 top (FF)
+     - 0
+     - 0
+     -
+     - ``release-1.4.rst``
+   * - Release 1.4
+     - 36e3247
+     - both
+     - release 1.1's tile rebuilt from a fresh clone with ECO 1 and the spare step, the top laid out from its RTL with the west margin's M7 pair and the spare step, recorded whole sign-off of both spare levels, own scripts, release runs, hand-off views
+     - +13.5 tile, +30.8 top
+     - 0
+     - +10.0 tile, +9.5 top (FF)
+     - 0
+     - 0
+     - 3,866.7 tile
+     - ``release-1.4.rst``

@@ -85,16 +85,16 @@ cru_top_spare,bench_congestion_latency_cycles,6
 cru_top_spare,bench_credit_updates_per_port_cycle,1
 cru_top_spare,bench_decision_latency_cycles,4
 cru_top_spare,bench_decisions_per_port_cycle,1
-cru_top_spare,cell_area_um2,2924.14
+cru_top_spare,cell_area_um2,2930.55
 cru_top_spare,core_area_um2,147076
 cru_top_spare,die_area_um2,147939
-cru_top_spare,excepted_endpoints,836
-cru_top_spare,exceptions,14
-cru_top_spare,hold_slack_ns,0.010939
-cru_top_spare,max_delays_ns,15.951
+cru_top_spare,excepted_endpoints,656
+cru_top_spare,exceptions,20
+cru_top_spare,hold_slack_ns,0.009463
+cru_top_spare,max_delays_ns,15.9483
 cru_top_spare,period_ns,1
-cru_top_spare,power_mw,76.8515
-cru_top_spare,setup_slack_ns,0.021524
-cru_top_spare,synth_cells,4254
-cru_top_spare,timed_endpoints,27306
-cru_top_spare,wire_length_um,629557
+cru_top_spare,power_mw,77.1962
+cru_top_spare,setup_slack_ns,0.030758
+cru_top_spare,synth_cells,4282
+cru_top_spare,timed_endpoints,27312
+cru_top_spare,wire_length_um,629406
