@@ -144,7 +144,8 @@ Both rows are recorded in ``runs/signoff.csv``. In the fresh clone ``lock`` foun
 - VDD with VDD_SW off (1.621% of the top, ``PASS VDD with VDD_SW off``) and the IR budget at 1.25 times full load (VDD 2.562%, VDD_SW 2.292%, VDD with VDD_SW off 2.496%, VSS 1.902%, ``IR BUDGET PASS``);
 - the four-state reset check of both levels.
 
-The run took 55 minutes, and make's exit status was 2, from the top's floorplan check alone. ``signoff run --release`` of the tile then passed on the same build (``SIGNOFF PASS cru_tile_spare: 28 passed``). ``make handoff`` on that build wrote and checked every view of both levels: the abstracts (1,090 tile pins, 6,717 top pins), all six timing views in corner order, the capture-mask list (5,949 registers and 2 ports) and the spare lists. The IR maps and the layout picture in ``doc/`` were drawn from that build.
+The run took 55 minutes, and make's exit status was 2, from the top's floorplan check alone. ``signoff run --release`` of each level then passed on the same build (``SIGNOFF PASS cru_tile_spare: 28 passed``, ``SIGNOFF PASS cru_top_spare: 30 passed``). ``make handoff`` on that build wrote and checked every view of both levels: the abstracts (1,090 tile pins, 6,717 top pins), all six timing views in corner order, the capture-mask list (5,949 registers and 2 ports) and the spare lists. The IR maps and the layout picture in ``doc/`` were drawn from that build.
 
 Not run again: release 1.3's sign-off of the unchanged tile outside this run, the integer program of the spare reach on the new top, and the releases before 1.4, which build at commit 5fc67f7.
 
+``.ci/run`` on a clean clone of commit c21b227 with an empty home folder passed in 5 min 57 s while the top's release run shared the machine.

@@ -4,7 +4,7 @@ The unit keeps link credits and link-level retry state for the 64 ports of an HP
 
 <img src="doc/cru_top.png" alt="Routed top: eight tiles in the L-shaped die" width="195">
 
-Release 1.4 is the commit that adds this README's figures. It mends three faults of release 1.3's top and lays the top out again. The power sequencer now keeps a four-phase handshake with the board: `pwr_sw_req` stays low for at least 16 core cycles and until the synchronizer shows `pwr_sw_good` low, so a power-up asked for during a power-down no longer takes a stale power good and ends in a false loss. The group's ring outputs are clamped on `ring_clk` from a copy of the ring master's bypass register, so no ring register takes a beat that a clamp cuts between its edges on a power loss, and the crossing exceptions and waivers name their end points. `CLOCK` lasts 32 cycles, which gives the group's ring flops at least three gated edges in reset with a late synchronizer and the tiles' core side 16 edges of margin. The tile keeps release 1.3's database, which the build repeats byte for byte, and the top is laid out again from its RTL with the top flow, whose power grid gains an M7 pair at the west margin's row ends, and then takes its spare cells as before (`runs/release-1.4.rst`). Each fault has a test that fails on release 1.3's RTL: the top bench's `power_rewrite` run and its handshake checks, the power-up timing check, and sign-off's crossing check with the new entries. One `make signoff` on a clean checkout of commit 36e3247, which holds the same design, constraints and layout scripts as the release, built both levels and gave **SIGNOFF PASS** at both spare levels in all three modes, recorded in `runs/signoff.csv`, and every own script passed but the top's spare reach (`signoff/pending`, below).
+Release 1.4 is commit c21b227. It mends three faults of release 1.3's top and lays the top out again. The power sequencer now keeps a four-phase handshake with the board: `pwr_sw_req` stays low for at least 16 core cycles and until the synchronizer shows `pwr_sw_good` low, so a power-up asked for during a power-down no longer takes a stale power good and ends in a false loss. The group's ring outputs are clamped on `ring_clk` from a copy of the ring master's bypass register, so no ring register takes a beat that a clamp cuts between its edges on a power loss, and the crossing exceptions and waivers name their end points. `CLOCK` lasts 32 cycles, which gives the group's ring flops at least three gated edges in reset with a late synchronizer and the tiles' core side 16 edges of margin. The tile keeps release 1.3's database, which the build repeats byte for byte, and the top is laid out again from its RTL with the top flow, whose power grid gains an M7 pair at the west margin's row ends, and then takes its spare cells as before (`runs/release-1.4.rst`). Each fault has a test that fails on release 1.3's RTL: the top bench's `power_rewrite` run and its handshake checks, the power-up timing check, and sign-off's crossing check with the new entries. One `make signoff` on a clean checkout of commit 36e3247, which holds the same design, constraints and layout scripts as the release, built both levels and gave **SIGNOFF PASS** at both spare levels in all three modes, recorded in `runs/signoff.csv`, and every own script passed but the top's spare reach (`signoff/pending`, below).
 
 Releases 1.1 (commit e14218e), 1.2 (commit 61b8e6a) and 1.3 (commit a41b2dc) build and sign off at commit 5fc67f7, whose `make signoff-frozen`, `make eco1-signoff` and `make signoff` run them. In this checkout `rtl/tile` still holds release 1.1's tile RTL, which the tile flow builds and ECO 1's patch (`eco/eco1.patch`, applied to a copy in the build for its RTL part only) and `eco/tile.tcl` then turn into the delivered tile, so make rebuilds release 1.3's tile database. `rtl/top` holds release 1.4's top. The benches in `tb/` are the delivered ones, and `eco/spare.patch`, which carried release 1.3's bench changes, stays in the tree outside the build and CI. The sign-off configurations of releases 1.1 and 1.2 stay too, and CI runs the early constraint checks with release 1.1's. Release 1.0 (commit 6ab4346) signed off too, but left flat timing 0.9 ps short on one east port link into tile 7. What is closed and what is open is listed below.
 
@@ -47,7 +47,7 @@ Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% der
 | Spare and tie cells | 1 to 3% of a level's own placed instances | 37 groups, 481 cells, 1.67% | 62 groups, 806 cells, 2.98% | floorplan check `spare/count` |
 | Spare reach | every logic cell within 20 um of a complete group on its supply | met: 19.1 um at worst | **missed**: 1,916 of 27,006 cells, all buffers and inverters, over 20 um (worst 75.3 um); every register and gate within reach | floorplan check `spare/distance`, `signoff/pending` |
 | Spare step: cells and nets | cells added equal to the spares, none moved, removed or resized, rerouted nets at most the tie nets and one neighbour a group | 481 added, 108 nets rerouted (goal 111), 0 moved, removed or resized | 806 added, 148 nets rerouted (goal 186), 0 moved, removed or resized | sign-off `frozen` and `goals` |
-| Sign-off | SIGNOFF PASS at every level in all three modes | **SIGNOFF PASS** (`cru_tile_spare`), and with `--release` | **SIGNOFF PASS** (`cru_top_spare`) | `runs/release-1.4.rst` |
+| Sign-off | SIGNOFF PASS at every level in all three modes | **SIGNOFF PASS** (`cru_tile_spare`), and with `--release` | **SIGNOFF PASS** (`cru_top_spare`), and with `--release` | `runs/release-1.4.rst` |
 
 The released tile synthesizes to 24,035 cells with `CANDIDATES` = 6, against the estimate of about 26,000, and ECO 1's patched RTL, which the delivered tile keeps, to 24,101, since synthesis redraws the logic around the change. The top's own logic synthesizes to 4,280 cells (sign-off's count, buffers and ties aside), 59% over its corrected estimate of about 2,700 and under the first estimate of 10,000. The specification's cell limits of 52,000 and 20,000 are ceilings at twice each estimate, because synthesis settings alone move a count by half. Placed, with the buffers of repair, hold, scan and the clock trees but without taps, fill and decap, a tile holds 29,262 instances with its spares and the top 27,812 of its own, 261,908 in the whole design, 20% over the specification's 218,000, of which 4,654 are spare and tie cells.
 
@@ -58,7 +58,7 @@ Closed:
 - The power sequencer's handshake with the board (interface specification, Switched group and power sequencing): `pwr_sw_req` falls at the edge into `OFF`, stays low for at least 16 core cycles and until the synchronizer shows `pwr_sw_good` low, and the board drops power good after the request falls and holds it low until the request rises. A `group_on` written 1 while the group fences, isolates or stops brings it up again with `lost` = 0. The top bench's `power_rewrite` run writes it at 16 successive offsets from the last cycle of `STOP` into `OFF` with a board that drops power good in the cycle after the request falls, and every run checks the handshake at each rise of the request. On release 1.3's sequencer the run reports a 1 ns request, a request raised before power good was seen low, and a group that never comes up.
 - The group's ring clamps on `ring_clk`, from a copy of the ring master's bypass register, so that a power loss cuts no beat between ring edges at the master or at the group's nodes. The crossing exceptions from `core_clk` into `ring_clk` name their end points (the synchronizers' first stages, the master's response registers, and the scan inputs behind the switched ring chain's scan clamps), and the broad qualified waiver of the clamp enables is gone. Sign-off's crossing check with the new entries reports 123 unlisted crossings from the clamp enable into the master's receive registers and the ring inputs of tiles 5 to 7 on release 1.3's top, and none on release 1.4's.
 - `CLOCK` lasts 32 cycles: at least four gated ring edges in reset before `UNCLAMP`, three with a late synchronizer stage, and 16 core edges between a node's reset request reaching the core side and that side leaving reset (specification, Power sequencing). Every top run that powers the group checks the sequence's length from power good to `req_ready`, which release 1.3's RTL misses by 16 edges.
-- Release 1.4's top laid out again from its RTL with the top flow, whose power grid gains an M7 pair at the west margin's row ends, and the spare step on it. Both spare levels give SIGNOFF PASS in all three modes in one clean-checkout run of commit 36e3247, recorded, and every own script passes on that build but the top's spare reach.
+- Release 1.4's top laid out again from its RTL with the top flow, whose power grid gains an M7 pair at the west margin's row ends, and the spare step on it. Both spare levels give SIGNOFF PASS in all three modes in one clean-checkout run of commit 36e3247, recorded, and with `--release` on the same build, and every own script passes on that build but the top's spare reach.
 - Spare cells at both levels: groups of two INVxp33, a BUFx2, two NAND2xp33, two NOR2xp33, an AOI22xp33, an OAI22xp33, an XOR2xp5, an SDFHx1 and a tie-high and tie-low cell, every input tied and the flop's clock too, added by `eco/spare.tcl` with the planner `eco/spare_plan.py` on each level's final database, with every other cell locked and only the tie nets routed. Each spare level's sign-off configuration holds a frozen table against the database before the step and goals on the step's figures (`signoff/cru_tile_spare.toml`, `signoff/cru_top_spare.toml`). The lists of spare and tie cells are written beside each level's views, and the integration notes say how a metal-only fix finds and connects one.
 - The floorplan and scan target check's spare items (`spare/groups`, `spare/count`, `spare/distance`) on both levels' final DEFs, each seen to fail on a bad copy (`make spare-cases`), and the scan trace, which keeps tied spare flops off the chains and fails on one that shifts with `scan_en` (`make spare-scan-case`).
 - The delivered benches in `tb/`: every run passes (12 at each level), all 30 drawn mutants and the 20 in control logic of each level are caught, and line and branch coverage is 100% at both levels. The reference model applies a ring register write at the third core edge after the node's request, the tile's workload keeps every port live, and the top's error runs raise all three flags on tiles of both groups.
@@ -67,6 +67,7 @@ Closed:
 - 18 scan chains at the top (3 in the tile), each in one domain and on one clock, at most 1,614 flops, each group within 10%, with their own ports, traced and shifted in the final netlists.
 - The project's own scripts in the clean-checkout run: flat timing across the hierarchy in every mode at SS and FF, with the collect-to-table paths and the port links, the floorplan and scan target check (18 items at the tile, 35 at the top), the four-state reset check, the scan shift simulation of every chain (with a cut chain and a shifting spare flop that must fail), VDD with VDD_SW off and the IR budget of both levels at 1.25 times full load. All pass but the top's `spare/distance` (below).
 - Global routing of the top before detailed routing without overflow, and no router violation after it or after the spare step at either level.
+- CI passed on a clean clone of commit c21b227 with an empty home folder in 5 min 57 s, while the top's release run shared the machine.
 - Hand-off views of both levels (`make handoff`): GDS, LEF abstract, Liberty at SS, TT and FF written one corner a session, netlist, SPEF at three corners, each mode's SDC as the timer writes it, UPF, the ATPG capture-mask list and the spare lists, each view read back by an own check that fails on a bad copy, and each level's three timing views held to their corner order.
 
 Open and weaknesses:
